@@ -1,0 +1,265 @@
+Ackee-MDP specification
+=======================
+
+Ackee-MDP is the register-file message delivery port of one RPC core cluster in a 4 x 200 Gb/s SmartNIC. The cluster has eight eight-thread RV32 cores, four on each side of the block, and the block holds their register files. The NIC dispatcher writes the arguments of an incoming RPC straight into the a0-a7 registers of a thread that waits for one, so the thread starts with its arguments in place and never copies them from memory.
+
+The block is one flat ASAP7 block of about 50,000 placed cells and 16 register-file macros, closed at 937.5 MHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in the interface note, which is the reference for verification. This note gives the structure, the pipelines, the floorplan, the clocking and the budgets behind it.
+
+Clocks and rates
+----------------
+
+A 200 Gb/s port fills 256-bit beats at 781.25 MHz. The core clock runs 1.2 times faster, at 937.5 MHz (1.0667 ns), so that the margin covers header beats. Line rate is therefore 781.25 / 937.5 = 0.833 beats per core cycle, and the sustained workload must accept at least 834 messages per 1,000 cycles.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, scan shift
+     - Domain
+   * - ``core_clk``
+     - 1.0667 ns
+     - 10 ns
+     - everything but the AHB slave
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - AHB slave, asynchronous to ``core_clk``
+
+There are two modes, functional (``scan_en`` low) and scan shift (``scan_en`` high, both clocks at 10 ns).
+
+Structure
+---------
+
+The block is built from one module per unit. A core slice holds everything of one core, and eight slices sit in four slots along the block.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+   * - ``ackee_mdp``
+     - 1
+     - Top. Ties ``coreN_wb_hold`` and ``scan_out`` low before scan insertion.
+   * - ``mdp_ingress``
+     - 1
+     - Link input register, header checks, zero fill, per-core credit counts and credit return registers.
+   * - ``mdp_ahb_slave``
+     - 1
+     - AHB-Lite slave, enables, status snapshot handshake.
+   * - ``mdp_sync``
+     - per crossing bit
+     - Two-flop synchronizer.
+   * - ``mdp_core_slice``
+     - 8
+     - One core's staging, picker, write arbiter, full/empty bits, two read pipes and two banks.
+   * - ``mdp_staging``
+     - 8
+     - ``STAGING_DEPTH`` message entries in arrival order, one clock gate per entry.
+   * - ``mdp_picker``
+     - 8
+     - Assigns staged messages to waiting threads and requests their row writes.
+   * - ``mdp_write_arbiter``
+     - 8
+     - Write stage of both copies. Writeback first, then message pairs.
+   * - ``mdp_full_empty``
+     - 8
+     - Full bits of a0-a7 and wait bits of every thread.
+   * - ``mdp_read_pipe``
+     - 16
+     - Operand read pipeline with write-through and not-ready.
+   * - ``mdp_regfile_bank``
+     - 16
+     - Wrapper of one ``fakeregfile_128x64`` macro with its read and write clock gates.
+   * - ``mdp_clock_gate``
+     - 40 at depth 3
+     - Wrapper of the kit's integrated clock gate. Its test enable is ``scan_en``.
+
+``STAGING_DEPTH`` sets the messages per core. The plan was three, and two to four were acceptable after trial synthesis. The value chosen and the cell count behind it are in the run records.
+
+Register file organisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each core's 8 x 32 x 32-bit file is one 128 x 64 macro, and each read port has its own copy, as in the replicated banks of *The MS-Processor's Register File Timing and Power Evaluation*, Section 1. A row holds an even/odd register pair of one thread. Writes go to both copies through one write stage. The write address reaches the block one cycle before the data and the write is masked by halves, following *A Low Power 200 MHz Multiported Register File for the Vector-IRAM chip*, Section 2.2, which also describes the write-through that lets a read see a write of the same cycle. The macro itself has no write-through, so the read pipe provides it.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which a request is at the pins, and edge *k* ends cycle *k-1*.
+
+.. list-table:: Pipelines
+   :header-rows: 1
+
+   * - Edge
+     - Operand read
+     - Writeback
+     - Message
+   * - 1
+     - Address and valid registered at the pin edge
+     - Register number registered
+     - Beat registered at the west edge
+   * - 2
+     - Address registered beside the macro. Full bit, x0 and argument flags registered, with the changes of this edge forwarded.
+     - Data taken from the pins into the write stage, port granted, full bit set
+     - Beat written into the core's staging entry
+   * - 3
+     - Macro samples the address. Write-through hit and data registered.
+     - Macro write
+     - Picker assigns the message to a thread
+   * - 4
+     - Result registered at the pin edge
+     -
+     - First pair granted. Later pairs at edges 5 to 7.
+
+The path from the macro's read data through the half select, the write-through multiplexer and the zero gating to the output register has one cycle. It is the block's defining path. Because the cores fix the read latency at four cycles, no stage can be added to it.
+
+Full bits are set when a pair or writeback is granted, one edge before the macro write, and the lookup at edge 2 of a read includes the changes made at that same edge. A read therefore never sees a full bit ahead of its data. The write that goes with a grant at edge 2 of the read lands at edge 3, in the same edge as the macro read, and the write-through register supplies it.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A message takes four write slots. A core whose writebacks use half of its cycles has four slots free in eight cycles, so it absorbs one message in about eight cycles, and eight cores absorb about one message per cycle. This holds only if the picker has the next message and thread ready when the last pair of the current one is granted. With one idle slot between messages a core would need ten cycles per message, and the block would accept about 800 messages per 1,000 cycles, below line rate. The picker therefore holds a current and a next message.
+
+With a thread waiting and no writebacks, a beat at the pins in cycle 0 is picked at edge 3 and its pairs are granted at edges 4 to 7. The last pair is visible to a read requested in cycle 5, against the limit of cycle 9.
+
+Each core stages up to ``STAGING_DEPTH`` messages, and its credit loop decides how many it can have in flight. A freed entry's credit is pulsed two cycles after the free edge, and the dispatcher may use it one cycle later. With three entries per core and eight cores, the credit loop is never the limit under the sustained workload.
+
+Resets
+------
+
+Both resets are synchronous and active low. They are timed as inputs of their own clock and reach the control registers directly, with no synchronizer of their own, so that every port accepts a transfer in the first cycle after release. Data registers and the macros have no reset.
+
+A core reset alone clears the core domain's control state (staging, credits, picker, wait and full bits, error bits) and issues initial credits again while the enable stays set. The dispatcher must clear its own credits for the cluster with the same reset, because credits that it still held would otherwise exceed the free entries. A fabric reset alone clears the enables and the AHB slave. The core domain keeps its counts and staged messages, and initial credits are not issued again when firmware sets the enables, because the core domain still holds them. The interface note lists every effect.
+
+Clock-domain crossings
+----------------------
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - Enable of each core (8)
+     - fabric, core
+     - Two-flop synchronizer per bit. The enable is a level and a late change by one cycle is harmless.
+   * - Status request
+     - fabric, core
+     - Two-flop synchronizer. The core side captures a snapshot on its rising edge.
+   * - Status acknowledge
+     - core, fabric
+     - Two-flop synchronizer.
+   * - Status snapshot (8 x 16 bits)
+     - core, fabric
+     - Held data. The fabric side copies it only while request and synchronized acknowledge are both high, and the core side changes it only on a new request, so it is stable whenever it is copied.
+
+The acknowledge flop resets to 1. After a core reset alone the core side therefore waits for a fresh request, and after a fabric reset alone the fabric side waits for the acknowledge to fall before it asks again, so neither reset lets the hold registers change while they are copied. Every crossing path is bounded by one core period with ``set_max_delay`` and has no hold check.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 345 x 69 um between the two core rows, with the core area set at 46% utilization of standard cells and macros. It is fixed at RTL freeze from the measured area.
+
+.. list-table:: Area estimate at ``STAGING_DEPTH`` = 3
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Staging flops, 8 x 3 x 256
+     - 2,300 um2
+   * - Other flops, about 2,600
+     - 950 um2
+   * - Logic, about 30,000 cells
+     - 2,400 um2
+   * - Clock, repair and hold buffers
+     - 700 um2
+   * - 16 macros of 8.36 x 33.6 um
+     - 4,494 um2
+   * - Total, and core at 46%
+     - 10,800 um2, 23,500 um2
+
+Macros are 33.6 um tall and the core about 69 um, so they stand in one row across the centre line with a band of about 17.7 um above and below. The core is split into four slots west to east behind a west end of about 20 um. Slot *s* holds core *s* (north) and core *s+4* (south).
+
+* Each core's two copies face each other across a shared pin channel, so that the write nets reach both copies with short stubs. The macro's read data pins lie in the lower third of its pin edge, so north copies are flipped in y (MX and R180) to bring them nearest the north edge, and south copies are R0 and MY.
+* The north band holds, from the edge inwards, core *s*'s pin registers, its staging buffer under the north branch of the message bus, and its read pipes and full/empty bits. The south band holds the same for core *s+4*.
+* The message bus splits at the west end into a north and a south branch of 273 wires each, running east along the bands on M4 and M6. Operand and writeback wires cross the bus band on vertical layers to reach the macros.
+* Between facing copies the macro row keeps each core's picker, write arbiter, write stage and write-through registers. The channel is kept for routing and hold buffers by a soft placement blockage. M6 over the macro row is the only horizontal layer there, so it carries no power strap.
+* The west end holds the ingress, the credit registers, the AHB slave, the synchronizers and the clock roots.
+* Free sites are left near every write arbiter and at the west end for the two late changes.
+
+Signal routing uses M1 to M7, and power uses M8 and M9. Macro pins are on M4, so the channels are reached from M5.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the west edge and is carried to the centre of the die, where a balanced tree feeds one tap per slot and one for the west end with equal delay. The tree builder works below the taps. Sign-off holds registers on port paths within 5% of the period (53 ps) of their mean clock arrival at every corner. A linear trunk from the west pin would reach the four slots at about +27, +64, +100 and +137 ps, which puts the west-end registers about 61 ps early and slot 3 about 71 ps late, so it is not used.
+
+Macro clock pins sit behind clock gates and are scheduled early on purpose. The read path starts at the macro, so an early macro clock gives it time, and the macro inputs need 50 ps of hold that an early capture clock makes harder to meet only by the same amount. ``fabric_clk`` is a small tree at the west end.
+
+Clock gating and scan
+---------------------
+
+Each staging entry, each macro read port (enabled by the read valid at edge 2) and each macro write port (enabled by the write stage's write enable) has a clock gate. The gate's test enable is ``scan_en``.
+
+Every flop is a scan flop. Resets are synchronous, so no flop needs an asynchronous pin. There are 16 chains: chains 0 to 14 in the core domain, grouped by slot and stitched by placement, and chain 15 in the fabric domain. The kit's scan flop has only an inverted output, so every chain inverts along its length. No chain ends on the first stage of a synchronizer.
+
+Timing budget
+-------------
+
+The period is 1,066.7 ps with 30 ps of setup and 10 ps of hold uncertainty and 5% derate on cells and wires. The macro has only a typical view and gets 10% derate.
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Macro read data to operand output register
+     - Clock to output 218 ps, 240 ps with derate. About 770 ps remain for the half select, the write-through multiplexer, the zero gating and about 40 um of wire to the pin edge.
+   * - Operand read address, in at 480 ps
+     - About 530 ps to a pin register within a few microns of its pin.
+   * - Operand data and not-ready, out at 430 ps
+     - About 600 ps for clock to output and the wire to the pin.
+   * - Writeback data, in at 430 ps
+     - About 600 ps from the pin across the band to the write stage beside the macros.
+   * - Message bus
+     - About 900 ps from the ingress register across about 330 um of repeated wire into 24 staging loads per bit.
+   * - Link in at 585 ps, credits out at 585 ps
+     - About 450 ps each at the west end.
+   * - AHB in and out at 1.25 ns
+     - Half the fabric period.
+   * - Macro inputs
+     - 50 ps setup and 50 ps hold at every corner.
+   * - Clock-domain crossings
+     - ``set_max_delay`` of one core period, no hold check.
+
+Power and IR drop
+-----------------
+
+The grid has M1 rails, sparse M5 and M7 straps (none on M6 over the macro row) and an M8-M9 mesh with the block's supply pins on M9. The macros' M4 supply pins are strapped from M5.
+
+The static IR limit of 3% per rail is shared with the cluster's grid above the block, because the two drops add at the cells. The block takes 2%, measured from its M9 pins with 3 mW per macro, and the integration notes leave 1% to the cluster. The macros alone draw 48 mW over about 4,500 um2, about 10 W/mm2 locally and about 2 W/mm2 over the core, so the mesh pitch is derived from this budget and not taken from the platform.
+
+Late changes
+------------
+
+Two functional changes arrive after netlist freeze and both revisions ship. Each is a script on the routed base database, with at most 300 cells added or moved and the macros, pins, clock tree and existing placement frozen. New flops join existing clock leaves and scan chains.
+
+ECO 1, writeback hold
+~~~~~~~~~~~~~~~~~~~~~
+
+Each write arbiter counts the consecutive cycles in which a message pair lost the port. After three losses the pair wins the next slot, and ``coreN_wb_hold`` is raised, from a register, in the cycle whose writeback number would have used that slot. The hold covers the core's whole writeback stage: the core keeps that writeback or wait and presents it again, and the block ignores ``coreN_wb_valid`` and ``coreN_wait_valid`` in that cycle, so it never buffers a writeback or takes a wait twice.
+
+A read presented in a hold cycle to the register of the held writeback would otherwise return the old value as ready, although the core may rely on seeing a same-cycle writeback. In a hold cycle the block therefore compares each read's address with the held writeback's register number and returns not-ready on a match. The core already replays a read that returns not-ready, and it presents the writeback again in the next cycle, so the replayed read sees the new value.
+
+ECO 2, stall status
+~~~~~~~~~~~~~~~~~~~
+
+A sticky bit in the core domain is set by the OR of the 16 ``not_ready`` outputs, and a set wins over a clear. It reaches bit 0 of ``STALL`` through a two-flop ``fabric_clk`` synchronizer. Firmware clears it by writing 1 to that bit.
+
+The clear is carried as a request level, reset to 0, that the fabric side holds high until the core side's acknowledge returns through a second synchronizer. The core domain clears the sticky bit only on the rising edge of the synchronized request. A toggle would not do, because a fabric reset alone would return the toggle to 0 and the core side would take that change as a clear that no write asked for. A status read just after a clear may still show 1 for a few fabric cycles.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the interface note. The model predicts every core-domain output cycle by cycle and the testbench compares them in every cycle. The runs, the workload and the figures are described with the testbench, and the two protocol models and their findings are described in the protocol model notes.
