@@ -1,0 +1,112 @@
+// Full bits of the argument registers and wait bits of one core's threads.
+module mdp_full_empty (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       wait_valid,
+  input  logic [2:0] wait_thread,
+
+  output logic       wait_take,        // a wait takes effect at the next edge
+  output logic [2:0] wait_take_thread,
+  output logic [7:0] wait_bits,
+
+  input  logic       writeback_valid,
+  input  logic [7:0] writeback_addr,
+
+  input  logic       pick,
+  input  logic [2:0] pick_thread,
+
+  input  logic       pair_grant,
+  input  logic [2:0] pair_thread,
+  input  logic [1:0] pair_index,
+  output logic [1:0] pair_empty,
+
+  input  logic [2:0] lookup_thread_0,
+  input  logic [2:0] lookup_register_0,   // low bits of an argument register number
+  output logic       lookup_full_0,
+  input  logic [2:0] lookup_thread_1,
+  input  logic [2:0] lookup_register_1,
+  output logic       lookup_full_1
+);
+
+  // A full bit is indexed {thread, n} for argument register a(n), which is x(10 + n).
+  function automatic logic [5:0] argument_index(input logic [2:0] thread, input logic [2:0] register_low);
+    argument_index = {thread, register_low + 3'd6};
+  endfunction
+
+  function automatic logic is_argument(input logic [4:0] register);
+    is_argument = register >= 5'd10 && register <= 5'd17;
+  endfunction
+
+  // WAIT PIN STAGE
+  logic       wait_valid_p1;
+  logic [2:0] wait_thread_p1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wait_valid_p1 <= 1'b0;
+    else
+      wait_valid_p1 <= wait_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    wait_thread_p1 <= wait_thread;
+  end
+
+  assign wait_take = wait_valid_p1;
+  assign wait_take_thread = wait_thread_p1;
+
+  // NEXT STATE
+  logic [63:0] full_q;
+  logic [7:0]  wait_q;
+  logic [63:0] full_clear;
+  logic [63:0] full_set;
+  logic [63:0] full_next;
+  logic [7:0]  wait_set;
+  logic [7:0]  wait_clear;
+  logic [7:0]  wait_next;
+
+  assign pair_empty[0] = !full_q[{pair_thread, pair_index, 1'b0}];
+  assign pair_empty[1] = !full_q[{pair_thread, pair_index, 1'b1}];
+
+  always_comb begin
+    wait_set = 8'd0;
+    wait_clear = 8'd0;
+    full_clear = 64'd0;
+    full_set = 64'd0;
+    if (wait_valid_p1) begin
+      wait_set[wait_thread_p1] = 1'b1;
+      full_clear[8*wait_thread_p1 +: 8] = 8'hff;
+    end
+    if (pick)
+      wait_clear[pick_thread] = 1'b1;
+    if (writeback_valid && is_argument(writeback_addr[4:0]))
+      full_set[argument_index(writeback_addr[7:5], writeback_addr[2:0])] = 1'b1;
+    if (pair_grant)
+      full_set[{pair_thread, pair_index, 1'b0} +: 2] = pair_empty;
+  end
+
+  // A wait clears after the sets of the same edge, and a pick clears after the wait.
+  assign full_next = (full_q | full_set) & ~full_clear;
+  assign wait_next = (wait_q | wait_set) & ~wait_clear;
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_q <= {64{1'b1}};
+      wait_q <= 8'd0;
+    end else begin
+      full_q <= full_next;
+      wait_q <= wait_next;
+    end
+  end
+
+  assign wait_bits = wait_q;
+
+  // LOOKUP
+  // The read pipes take the state after the coming edge, so a read sees
+  // every change made at the edge at which it registers the bit.
+  assign lookup_full_0 = full_next[argument_index(lookup_thread_0, lookup_register_0)];
+  assign lookup_full_1 = full_next[argument_index(lookup_thread_1, lookup_register_1)];
+
+endmodule
