@@ -8,7 +8,8 @@ module mdp_read_pipe (
   output logic [31:0] rd_data,
   output logic        rd_not_ready,
 
-  output logic [7:0]  lookup_addr,
+  output logic [2:0]  lookup_thread,
+  output logic [2:0]  lookup_register,   // low bits of the register number
   input  logic        lookup_full,       // full bit just after the next edge
 
   input  logic        write_enable,
@@ -36,7 +37,8 @@ module mdp_read_pipe (
     addr_p1 <= rd_addr;
   end
 
-  assign lookup_addr = addr_p1;
+  assign lookup_thread = addr_p1[7:5];
+  assign lookup_register = addr_p1[2:0];
 
   // MACRO ADDRESS STAGE
   logic       valid_p2;
