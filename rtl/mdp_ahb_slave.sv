@@ -91,22 +91,22 @@ module mdp_ahb_slave #(
 
   // READ DATA
   logic [15:0] core_status;
+  logic [31:0] status_word;
+  logic        status_selected;
 
   assign core_status = status_q[16*word_q[2:0] +: 16];
+  assign status_word = {14'd0, core_status[15:6], 1'b0, core_status[5:3], 1'b0, core_status[2:0]};
+  assign status_selected = word_q[5:3] == 3'b001;
 
   always_comb begin
-    ahb_hrdata = 32'd0;
     if (word_q == 6'h00)
-      ahb_hrdata[7:0] = enable_q;
+      ahb_hrdata = {24'd0, enable_q};
     else if (word_q == 6'h02)
-      ahb_hrdata[2:0] = 3'(STAGING_DEPTH);
-    else if (word_q[5:3] == 3'b001) begin
-      ahb_hrdata[2:0] = core_status[2:0];
-      ahb_hrdata[6:4] = core_status[5:3];
-      ahb_hrdata[15:8] = core_status[13:6];
-      ahb_hrdata[16] = core_status[14];
-      ahb_hrdata[17] = core_status[15];
-    end
+      ahb_hrdata = 32'(STAGING_DEPTH);
+    else if (status_selected)
+      ahb_hrdata = status_word;
+    else
+      ahb_hrdata = 32'd0;
   end
 
 endmodule

@@ -66,8 +66,15 @@ module mdp_full_empty (
   logic [7:0]  wait_clear;
   logic [7:0]  wait_next;
 
-  assign pair_empty[0] = !full_q[{pair_thread, pair_index, 1'b0}];
-  assign pair_empty[1] = !full_q[{pair_thread, pair_index, 1'b1}];
+  logic       writeback_set;
+  logic [5:0] writeback_index;
+  logic [5:0] pair_base;
+
+  assign writeback_set = writeback_valid && is_argument(writeback_addr[4:0]);
+  assign writeback_index = argument_index(writeback_addr[7:5], writeback_addr[2:0]);
+  assign pair_base = {pair_thread, pair_index, 1'b0};
+  assign pair_empty[0] = !full_q[pair_base];
+  assign pair_empty[1] = !full_q[pair_base + 6'd1];
 
   always_comb begin
     wait_set = 8'd0;
@@ -80,10 +87,10 @@ module mdp_full_empty (
     end
     if (pick)
       wait_clear[pick_thread] = 1'b1;
-    if (writeback_valid && is_argument(writeback_addr[4:0]))
-      full_set[argument_index(writeback_addr[7:5], writeback_addr[2:0])] = 1'b1;
+    if (writeback_set)
+      full_set[writeback_index] = 1'b1;
     if (pair_grant)
-      full_set[{pair_thread, pair_index, 1'b0} +: 2] = pair_empty;
+      full_set[pair_base +: 2] = pair_empty;
   end
 
   // A wait clears after the sets of the same edge, and a pick clears after the wait.

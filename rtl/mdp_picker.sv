@@ -60,7 +60,7 @@ module mdp_picker (
     pick_thread = round_robin_q;
     found = 1'b0;
     for (int offset = 0; offset < 8; offset++) begin
-      candidate = round_robin_q + offset[2:0];
+      candidate = round_robin_q + 3'(offset);
       if (!found && wait_bits[candidate]) begin
         pick_thread = candidate;
         found = 1'b1;
