@@ -90,10 +90,12 @@ module mdp_full_empty (
     if (writeback_set)
       full_set[writeback_index] = 1'b1;
     if (pair_grant)
-      full_set[pair_base +: 2] = pair_empty;
+      full_set[pair_base +: 2] = 2'b11;
   end
 
-  // A wait clears after the sets of the same edge, and a pick clears after the wait.
+  // A pair sets both of its bits, which matches setting only the halves that it
+  // writes because the other halves are full already. A wait clears after the
+  // sets of the same edge, and a pick clears after the wait.
   assign full_next = (full_q | full_set) & ~full_clear;
   assign wait_next = (wait_q | wait_set) & ~wait_clear;
 
@@ -111,9 +113,21 @@ module mdp_full_empty (
   assign wait_bits = wait_q;
 
   // LOOKUP
-  // The read pipes take the state after the coming edge, so a read sees
-  // every change made at the edge at which it registers the bit.
-  assign lookup_full_0 = full_next[argument_index(lookup_thread_0, lookup_register_0)];
-  assign lookup_full_1 = full_next[argument_index(lookup_thread_1, lookup_register_1)];
+  // The read pipes take the state after the coming edge, so a read sees every
+  // change made at the edge at which it registers the bit. The set and clear
+  // terms are compared against the looked-up index rather than selected out of
+  // full_next, which keeps the picker out of the 64-way select.
+  function automatic logic lookup(input logic [2:0] thread, input logic [2:0] register_low);
+    logic [5:0] index;
+    logic       set;
+    logic       clear;
+    index = argument_index(thread, register_low);
+    set = (writeback_set && writeback_index == index) || (pair_grant && pair_base[5:1] == index[5:1]);
+    clear = wait_valid_p1 && wait_thread_p1 == thread;
+    lookup = (full_q[index] || set) && !clear;
+  endfunction
+
+  assign lookup_full_0 = lookup(lookup_thread_0, lookup_register_0);
+  assign lookup_full_1 = lookup(lookup_thread_1, lookup_register_1);
 
 endmodule
