@@ -164,10 +164,10 @@ module ackee_mdp #(
   end
 
   // STATUS HANDSHAKE SYNCHRONIZERS
-  logic status_request;
-  logic status_request_core;
-  logic status_ack;
-  logic status_ack_fabric;
+  logic         status_request;
+  logic         status_request_core;
+  logic         status_ack;
+  logic         status_ack_fabric;
   logic [127:0] status_hold;
 
   // The core reset is kept off the request synchronizer, so that a core reset
@@ -457,8 +457,8 @@ module ackee_mdp #(
   );
 
   // TIE-OFFS
-  // The writeback hold stays low in this revision, and the scan outputs are
-  // driven once the flow inserts the chains.
+  // The writeback hold and the scan outputs are driven only in later revisions
+  // and after scan insertion.
   assign core0_wb_hold = 1'b0;
   assign core1_wb_hold = 1'b0;
   assign core2_wb_hold = 1'b0;
