@@ -457,8 +457,8 @@ module ackee_mdp #(
   );
 
   // TIE-OFFS
-  // The writeback hold and the scan outputs are driven only in later revisions
-  // and after scan insertion.
+  // The writeback hold stays low in this revision, and the scan outputs are
+  // driven once the flow inserts the chains.
   assign core0_wb_hold = 1'b0;
   assign core1_wb_hold = 1'b0;
   assign core2_wb_hold = 1'b0;
