@@ -1,0 +1,67 @@
+# DESIGN
+export DESIGN_NAME = ackee_mdp
+export DESIGN_NICKNAME = ackee_mdp
+export PLATFORM = asap7
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# The RTL file list comes from mk/flow.mk.
+export VERILOG_FILES ?= $(filter-out %_model.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export ACKEE_FUNC_SDC = $(PROJECT_DIR)/flow/constraints/func.sdc
+export SDC_FILE = $(ACKEE_FUNC_SDC)
+export ACKEE_FLOW_SCAN_EN_FREE = 1
+export NUM_CORES = 8
+
+# REGISTER-FILE MACRO
+export MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# LVT is named first, so it gives the flops and clock buffers. RVT is loaded
+# because the port driver model is BUFx2_ASAP7_75t_R.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# SYNTHESIS
+# The stock adder map and ABC's own pass gave slow logic at this size on ASAP7.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1066.7
+export SYNTH_MEMORY_MAX_BITS = 8192
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/synth.tcl
+
+# FLOORPLAN
+export CORE_WIDTH = 345
+export CORE_HEIGHT = 69
+export TARGET_UTILIZATION = 46
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,60 @@
+# POWER GRID
+source [file join [file dirname [info script]] setup.tcl]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# MESH PITCH
+# The block's share of the static drop is 2% of 0.7 V, 14 mV, measured from
+# its M9 pins. The macros draw 16 x 3 mW, about 2 W/mm2 over the block; with
+# the logic we take 3 W/mm2, 4.3 uA/um2. An M8 strap of width w between M9
+# straps at pitch p9, collecting a band of pitch p8, drops
+# J p8 p9^2 / 8 x Rsq / w, with Rsq 0.4 ohm. At w = 1.6 um, p8 = 17.28 um and
+# p9 = 21.6 um that is 1.1 mV. The M7 straps (0.544 um at 10.8 um) between
+# M8 straps add 1.6 mV, so the rails, the M5 straps and the via stacks keep
+# more than 10 mV.
+set mesh_pitch_m8 17.28
+set mesh_pitch_m9 21.6
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch_m8 -offset [expr {$mesh_pitch_m8 / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 2}]
+
+# M6 straps stand only in the north and south bands. Over the macro row M6 is
+# the only horizontal signal layer, and the write nets and the crossing
+# operand wires need all of it.
+lassign [floorplan::core_box] core_x0 core_y0 core_x1 core_y1
+lassign [floorplan::macro_row] row_bottom row_top
+set band_pitch 5.4
+set south_straps [expr {int(($row_bottom - $core_y0 - $floorplan::macro_halo - 1.0) / $band_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch -offset [expr {$band_pitch / 2}] \
+  -number_of_straps $south_straps
+set north_offset [expr {$row_top - $core_y0 + $floorplan::macro_halo + 1.0}]
+set north_straps [expr {int(($core_y1 - $core_y0 - $north_offset) / $band_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch -offset $north_offset \
+  -number_of_straps $north_straps
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep the via arrays within the deck's via spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The register files have M4 supply rails across their width. M5 straps over
+# each macro join them and climb to the M8 mesh through stacked vias.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $floorplan::macro_master \
+  -halo [lrepeat 4 $floorplan::macro_halo]
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M8}

@@ -1,0 +1,136 @@
+# IMPLEMENTATION FLOW (ORFS, asap7)
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(FLOW_PROJECT)/build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/ackee_mdp/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/ackee_mdp/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/ackee_mdp/base
+FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
+FLOW_CORES ?= 8
+OPENROAD_EXE ?= openroad
+
+# RTL file list: design.json's "files" once it exists, else rtl/*.sv less the
+# macro's simulation model. FLOW_RTL on the command line overrides both.
+FLOW_RTL ?= $(shell cd $(FLOW_PROJECT) && if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*.sv 2>/dev/null | grep -v -e fakeregfile -e _model; fi)
+FLOW_RTL_FILES = $(foreach file,$(FLOW_RTL),$(abspath $(if $(filter /%,$(file)),$(file),$(FLOW_PROJECT)/$(file))))
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_DIR=$(FLOW_PROJECT) WORK_HOME=$(FLOW_BUILD) \
+  FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
+  VERILOG_FILES="$(FLOW_RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_SCRIPT_DIR := $(FLOW_PROJECT)/flow/scripts
+FLOW_SDC := $(FLOW_PROJECT)/flow/constraints/func.sdc $(FLOW_PROJECT)/flow/constraints/shift.sdc
+
+# STAGE INPUT STAMPS
+# A stamp holds the content hash of a stage's inputs and is rewritten only when
+# that hash changes, so a stage is redone on a change of content, never of date.
+.PHONY: FORCE
+FORCE:
+
+define flow_stamp
+$(FLOW_STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_CONFIG) $(FLOW_SDC) \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,synth.tcl scan.tcl)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash $(FLOW_PROJECT)/flow/pin_order.txt \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl outline.tcl pins.tcl floorplan.tcl pdn.tcl)))
+$(eval $(call flow_stamp,global_place,$(FLOW_STAMPS)/floorplan.hash \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl)))
+$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash))
+$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash $(addprefix $(FLOW_SCRIPT_DIR)/,cts.tcl post_cts.tcl)))
+$(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl))
+$(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl))
+
+# STAGES
+$(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
+	@test -n "$(FLOW_RTL_FILES)" || { echo "flow: no RTL files (rtl/ackee_mdp.sv or design.json)"; exit 1; }
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_STAMPS)/floorplan.hash $(FLOW_BUILD)/synth.v
+	$(ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_STAMPS)/global_place.hash $(FLOW_BUILD)/floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+$(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place.hash $(FLOW_BUILD)/global_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_BUILD)/place.odb
+	$(ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/cts.odb
+	$(ORFS) do-route
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
+	$(ORFS) do-finish
+	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+
+.PHONY: synth floorplan global_place place cts route final
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+
+# CI: THROUGH GLOBAL PLACEMENT
+# flow-check fails on a constraint that matches nothing (an STA-0xxx "not found"
+# warning in any log), an unconstrained endpoint in either mode, an illegal
+# macro or an unconnected supply.
+FLOW_CHECK_DB ?= $(FLOW_BUILD)/global_place.odb
+PLACED_ODB ?= $(FLOW_BUILD)/place.odb
+
+.PHONY: flow-ci flow-check check-floorplan check-floorplan-cases
+flow-ci: global_place
+	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk flow-check FLOW_CHECK_DB=$(FLOW_BUILD)/global_place.odb
+
+flow-check:
+	FLOW_CHECK_DB=$(FLOW_CHECK_DB) FLOW_CHECK_MODE=func $(ORFS) run \
+	  RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/check_design.tcl RUN_LOG_NAME_STEM=check_func
+	FLOW_CHECK_DB=$(FLOW_CHECK_DB) FLOW_CHECK_MODE=shift $(ORFS) run \
+	  RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/check_design.tcl RUN_LOG_NAME_STEM=check_shift
+	@if grep -H -E 'STA-0[0-9]+.*not found' $(FLOW_LOGS)/*.log; then \
+	  echo "flow-check: a constraint matches nothing"; exit 1; fi
+
+# FLOORPLAN AND SCAN TARGETS
+# The check runs on the placed database, and must fail on every database that
+# a case in tests/cases/floorplan spoils.
+FLOORPLAN_CHECK = cd $(FLOW_PROJECT) && PROJECT_DIR=$(FLOW_PROJECT) $(OPENROAD_EXE) -no_init -no_splash -exit \
+  flow/scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_ODB)
+	FLOW_CHECK_DB=$(PLACED_ODB) $(FLOORPLAN_CHECK)
+	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk check-floorplan-cases
+
+check-floorplan-cases: $(PLACED_ODB)
+	@for case in $(FLOW_PROJECT)/tests/cases/floorplan/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  log=$(FLOW_BUILD)/case_$$name.log; \
+	  ( cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(PLACED_ODB) FLOW_CASE_DB=$(FLOW_BUILD)/case_$$name.odb \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit $$case ) > $$log 2>&1 \
+	    || { echo "$$name: could not spoil the database (see $$log)"; exit 1; }; \
+	  if FLOW_CHECK_DB=$(FLOW_BUILD)/case_$$name.odb $(FLOORPLAN_CHECK) >> $$log 2>&1; then \
+	    echo "$$name: the check passed a spoiled database"; exit 1; fi; \
+	  grep -E '^FAIL|passed, ' $$log | sed "s/^/$$name: /"; \
+	done
