@@ -116,7 +116,8 @@ module mdp_full_empty (
   // The read pipes take the state after the coming edge, so a read sees every
   // change made at the edge at which it registers the bit. The set and clear
   // terms are compared against the looked-up index rather than selected out of
-  // full_next, which keeps the picker out of the 64-way select.
+  // full_next, which keeps the picker out of the 64-way select. At a reset edge
+  // every bit becomes full.
   function automatic logic lookup(input logic [2:0] thread, input logic [2:0] register_low);
     logic [5:0] index;
     logic       set;
@@ -124,7 +125,7 @@ module mdp_full_empty (
     index = argument_index(thread, register_low);
     set = (writeback_set && writeback_index == index) || (pair_grant && pair_base[5:1] == index[5:1]);
     clear = wait_valid_p1 && wait_thread_p1 == thread;
-    lookup = (full_q[index] || set) && !clear;
+    lookup = !rst_n || ((full_q[index] || set) && !clear);
   endfunction
 
   assign lookup_full_0 = lookup(lookup_thread_0, lookup_register_0);

@@ -47,14 +47,10 @@ module mdp_read_pipe (
   logic       x0_p2;
   logic       argument_p2;
 
+  // Only the pin stage is reset. A read presented before a core reset still
+  // completes, and one presented during it enters the pipe as invalid.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      valid_p2 <= 1'b0;
-    else
-      valid_p2 <= valid_p1;
-  end
-
-  always_ff @(posedge clk) begin
+    valid_p2 <= valid_p1;
     addr_p2 <= addr_p1;
     full_p2 <= lookup_full;
     x0_p2 <= addr_p1[4:0] == 5'd0;
@@ -80,13 +76,8 @@ module mdp_read_pipe (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zero_p3 <= 1'b1;
-      not_ready_p3 <= 1'b0;
-    end else begin
-      zero_p3 <= !valid_p2 || x0_p2 || (argument_p2 && !full_p2);
-      not_ready_p3 <= valid_p2 && argument_p2 && !full_p2;
-    end
+    zero_p3 <= !valid_p2 || x0_p2 || (argument_p2 && !full_p2);
+    not_ready_p3 <= valid_p2 && argument_p2 && !full_p2;
   end
 
   // OUTPUT STAGE
@@ -98,9 +89,16 @@ module mdp_read_pipe (
   assign macro_half = half_p3 ? macro_data[63:32] : macro_data[31:0];
   assign result = through_hit_p3 ? through_data_p3 : macro_half;
 
+  // The outputs read zero and not-ready low from the first reset edge, while
+  // reads presented before the reset go on behind them.
   always_ff @(posedge clk) begin
-    data_p4 <= zero_p3 ? 32'd0 : result;
-    not_ready_p4 <= not_ready_p3;
+    if (!rst_n) begin
+      data_p4 <= 32'd0;
+      not_ready_p4 <= 1'b0;
+    end else begin
+      data_p4 <= zero_p3 ? 32'd0 : result;
+      not_ready_p4 <= not_ready_p3;
+    end
   end
 
   assign rd_data = data_p4;

@@ -53,9 +53,11 @@ module mdp_write_arbiter (
 
   assign pair_data = head_words[64*pair_index +: 64];
 
+  // A writeback presented before a core reset is still written, but no pair is
+  // granted at a reset edge because the reset clears the picker.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      write_enable_q <= 1'b0;
+      write_enable_q <= port_busy;
     else
       write_enable_q <= port_busy || (pair_grant && pair_empty != 2'b00);
   end
