@@ -31,5 +31,20 @@ what = "constant_output"
 names = ["core*_wb_hold"]
 reason = "the writeback hold is tied low in the base revision and is driven only by the first late change"
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "the register map defines no read data above bit 17, so these bits read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, and the slave treats both alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register of the base revision has writable bits above bit 7"
+
 [power]
 workload = "test=workload"
