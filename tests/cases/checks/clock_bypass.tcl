@@ -1,0 +1,25 @@
+# Moves the clock pin of the register behind msg_credit[0] from its tree leaf
+# to the core_clk port net, so that register sees almost no insertion delay.
+read_db $::env(CASE_IN)
+set block [ord::get_db_block]
+set net [[$block findBTerm {msg_credit[0]}] getNet]
+set register ""
+for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set register $inst
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+if {$register eq ""} {
+  error "clock_bypass: no register found behind msg_credit\[0\]"
+}
+set clock_pin [$register findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$block findBTerm core_clk] getNet]
+puts "clock_bypass: [$register getName] now clocked straight from the core_clk port"
+write_db $::env(CASE_OUT)
