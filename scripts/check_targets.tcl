@@ -45,13 +45,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
     if {[get_name $port] ne "scan_en"} { lappend inputs $port }
   }
   set registers [dict create]
-  foreach pin [all_fanout -from $inputs -flat -endpoints_only] {
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
     set inst [$pin instance]
     if {[get_property $pin lib_pin_name] eq "D" && [string match {SDF*} [get_property $inst ref_name]]} {
       dict set registers [get_full_name $inst] in
     }
   }
-  foreach pin [all_fanin -to [all_outputs] -flat -startpoints_only] {
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
     if {[get_property $pin lib_pin_name] ne "CLK"} continue
     set inst [$pin instance]
     if {[string match {SDF*} [get_property $inst ref_name]]} {
@@ -140,7 +140,7 @@ if {$cells == 0} {
   puts [format "      %d standard cells: LVT %d, RVT %d, SLVT %d" $cells $count(L) $count(R) $count(SL)]
   judge [expr {$slvt <= $slvt_limit}] [format "SLVT share %.1f%% (at most %.0f%%)" $slvt $slvt_limit]
   puts [format "      LVT share %.1f%% (no limit)" $lvt]
-  judge [expr {$count(other) == 0}] "standard cells of no known flavour: $count(other) [lrange [lsort -unique $others] 0 4]"
+  judge [expr {$count(other) == 0}] "standard cells of no known flavour: $count(other) [join [lrange [lsort -unique $others] 0 4] {, }]"
 }
 
 # UTILIZATION
@@ -194,7 +194,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$routed} {
-  judge [expr {[llength $high] == 0}] "signal nets or pins above M$top_signal_layer: [llength $high] [lrange $high 0 4]"
+  judge [expr {[llength $high] == 0}] "signal nets or pins above M$top_signal_layer: [llength $high] [join [lrange $high 0 4] {, }]"
 } else {
   puts "      signal layers not judged: the database is not routed"
 }
@@ -238,7 +238,7 @@ if {!$tree} {
       set deviation [expr {max($mean - $earliest, $latest - $mean)}]
       puts [format "      %s: %d core_clk port registers, insertion delay mean %.1f ps, %.1f to %.1f ps" \
         $corner $number $mean $earliest $latest]
-      puts "      earliest $early_name, latest $late_name"
+      puts "      earliest $early_name, latest $late_name, all in $::env(CHECK_OUT)/port_registers_$corner.txt"
       judge [expr {$deviation <= $spread_limit}] \
         [format "%s: port register arrival within %.1f ps of the mean (at most %.1f)" $corner $deviation $spread_limit]
     } else {

@@ -1,16 +1,20 @@
-# Reroutes one routed signal net as a single M8 wire across its bounding box.
+# Reroutes one signal net as a single M8 wire between two of its cells.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M8]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  set box [[$net getWire] getBBox]
-  odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+  lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x0 y0
+  lassign [[[lindex [$net getITerms] 1] getInst] getLocation] x1 y1
+  if {$x0 == $x1} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath $layer ROUTED
-  $encoder addPoint [$box xMin] [$box yMin]
-  $encoder addPoint [$box xMax] [$box yMin]
+  $encoder addPoint $x0 $y0
+  $encoder addPoint $x1 $y0
   $encoder end
   puts "m8_wire: [$net getName] rerouted on M8"
   break
