@@ -22,12 +22,13 @@ $(CHECKS_CELLS): $(CHECKS_KIT_MODELS)
 	rm -f $@.R $@.L $@.SL
 
 # FOUR-STATE RESET CHECK
+# XCHECK_NETLIST may also name a database, such as build/flow/final.odb.
 XCHECK_NETLIST ?= $(wildcard $(CHECKS_PROJECT)/build/flow/synth.v)
 
 .PHONY: xcheck
 xcheck: $(CHECKS_CELLS)
 	$(if $(XCHECK_NETLIST),,@echo "xcheck: build/flow/synth.v is not built yet, so only the RTL is run")
-	cd $(CHECKS_PROJECT) && tests/xcheck/xcheck.sh $(CHECKS_BUILD)/xcheck $(CHECKS_CELLS) \
+	cd $(CHECKS_PROJECT) && OPENROAD_EXE=$(OPENROAD_EXE) tests/xcheck/xcheck.sh $(CHECKS_BUILD)/xcheck $(CHECKS_CELLS) \
 	  rtl "$(CHECKS_RTL)" $(if $(XCHECK_NETLIST),netlist "$(XCHECK_NETLIST)")
 
 # SCAN SHIFT
@@ -41,7 +42,7 @@ scan-shift: $(CHECKS_CELLS)
 	@mkdir -p $(SCAN_OUT)
 ifeq ($(SCAN_NETLIST),)
 	@test -n "$(SCAN_DB)" || { echo "scan-shift: the flow has no stitched database yet (global_place.odb or later)"; exit 1; }
-	cd $(CHECKS_PROJECT) && SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_OUT)/ackee_mdp.v \
+	cd $(CHECKS_PROJECT) && NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(SCAN_OUT)/ackee_mdp.v \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit tests/scan/write_netlist.tcl > $(SCAN_OUT)/write_netlist.log
 	cd $(CHECKS_PROJECT) && tests/scan/scan_shift.sh $(SCAN_OUT)/ackee_mdp.v $(SCAN_OUT) $(CHECKS_CELLS)
 else

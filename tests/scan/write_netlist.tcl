@@ -1,2 +1,2 @@
-read_db $::env(SCAN_DB)
-write_verilog $::env(SCAN_NETLIST)
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)

@@ -15,6 +15,17 @@ while [ $# -ge 2 ]; do
   files=$2
   shift 2
 
+  # NETLIST FROM A DATABASE
+  if [[ $files == *.odb ]]; then
+    if ! NETLIST_DB=$files NETLIST_OUT=$out/$name.v ${OPENROAD_EXE:-openroad} -no_init -no_splash -exit \
+        "$here/../scan/write_netlist.tcl" >"$out/$name.write.log" 2>&1; then
+      echo "xcheck $name: no netlist written from $files, see $out/$name.write.log"
+      total_failed=$((total_failed + 1))
+      continue
+    fi
+    files=$out/$name.v
+  fi
+
   # COMPILE
   for file in $files; do
     if [ ! -f "$file" ]; then
