@@ -58,10 +58,9 @@ CHECK_OUT ?= $(CHECKS_BUILD)/targets
 check-targets:
 	@test -f $(CHECK_DB) || { echo "check-targets: no database at $(CHECK_DB)"; exit 1; }
 	@mkdir -p $(CHECK_OUT)
-	cd $(CHECKS_PROJECT) && CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_OUT=$(CHECK_OUT) \
+	set -o pipefail; cd $(CHECKS_PROJECT) && CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) CHECK_OUT=$(CHECK_OUT) \
 	  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads 2 scripts/check_targets.tcl 2>&1 | tee $(CHECK_OUT)/check_targets.log; \
-	  exit $${PIPESTATUS[0]}
+	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads 2 scripts/check_targets.tcl 2>&1 | tee $(CHECK_OUT)/check_targets.log
 
 # BAD INPUTS
 # Each check is run on an input that it must reject. A case target passes only
@@ -88,14 +87,17 @@ xcheck-case: $(CHECKS_CELLS)
 # so the simulation alone must find it.
 define scan_shift_case
 	mkdir -p $(CASES_OUT)/scan_$(1)
-	cd $(CHECKS_PROJECT) && python3 tests/cases/checks/scan_cut_pin.py $(SCAN_OUT)/ackee_mdp.v $(CASES_OUT)/scan_$(1)/ackee_mdp.v $(1) $(2)
+	cd $(CHECKS_PROJECT) && python3 tests/cases/checks/scan_cut_pin.py $(CASES_OUT)/ackee_mdp.v $(CASES_OUT)/scan_$(1)/ackee_mdp.v $(1) $(2)
 	set -o pipefail; cd $(CHECKS_PROJECT) && ! tests/scan/scan_shift.sh $(CASES_OUT)/scan_$(1)/ackee_mdp.v $(CASES_OUT)/scan_$(1) $(CHECKS_CELLS) \
 	  | tee $(CASES_OUT)/scan_$(1)/scan_shift.log
 	grep -q '^chain $(2): FAIL' $(CASES_OUT)/scan_$(1)/scan_shift.log
 endef
 
 scan-shift-case: $(CHECKS_CELLS)
-	@test -f $(SCAN_OUT)/ackee_mdp.v || { echo "scan-shift-case: run make scan-shift first, for its netlist"; exit 1; }
+	@test -n "$(SCAN_DB)" || { echo "scan-shift-case: the flow has no stitched database yet (global_place.odb or later)"; exit 1; }
+	@mkdir -p $(CASES_OUT)
+	cd $(CHECKS_PROJECT) && NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$(CASES_OUT)/ackee_mdp.v \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit tests/scan/write_netlist.tcl > $(CASES_OUT)/write_netlist.log
 	$(call scan_shift_case,SI,3)
 	$(call scan_shift_case,SE,5)
 
