@@ -20,6 +20,9 @@ FLOW_RTL_FILES = $(foreach file,$(FLOW_RTL),$(abspath $(if $(filter /%,$(file)),
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis maps to LVT alone. RVT and SLVT are left to timing repair, so that
+# every SLVT cell is one that a path asked for.
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_DIR=$(FLOW_PROJECT) WORK_HOME=$(FLOW_BUILD) \
@@ -38,7 +41,7 @@ FORCE:
 define flow_stamp
 $(FLOW_STAMPS)/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } > $$@.new
+	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_SYNTH_DONT_USE) $(FLOW_CORES)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
@@ -57,7 +60,7 @@ $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/fina
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
 	@test -n "$(FLOW_RTL_FILES)" || { echo "flow: no RTL files (rtl/ackee_mdp.sv or design.json)"; exit 1; }
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) synth DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)"
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_STAMPS)/floorplan.hash $(FLOW_BUILD)/synth.v
@@ -134,3 +137,22 @@ check-floorplan-cases: $(PLACED_ODB)
 	    echo "$$name: the check passed a spoiled database"; exit 1; fi; \
 	  grep -E '^FAIL|passed, ' $$log | sed "s/^/$$name: /"; \
 	done
+
+# STAGE REPORT
+# make flow-report-global_place (or place, cts): timing at both corners, cells
+# and Vt mix in build/flow/logs/.../report_STAGE.log, then global-route
+# congestion in build/flow/congestion_STAGE.log.
+flow-report-%: FORCE
+	FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb $(if $(filter cts route final,$*),FLOW_REPORT_TREE=1) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=report_$*
+	cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb FLOW_CONGESTION_REPORT=$(FLOW_BUILD)/congestion_$*.rpt \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_CORES) -exit flow/scripts/congestion.tcl > $(FLOW_BUILD)/congestion_$*.log
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_BUILD)/congestion_$*.log
+
+# LAYOUT PICTURE
+# make flow-picture-global_place writes build/flow/global_place.png: macros,
+# flops, other cells, clock cells, blockages and pins.
+flow-picture-%: FORCE
+	cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb FLOW_PICTURE_BOXES=$(FLOW_BUILD)/$*.boxes \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > /dev/null
+	klayout -zz -r $(FLOW_SCRIPT_DIR)/picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd image=$(FLOW_BUILD)/$*.png

@@ -51,7 +51,9 @@ if {[catch {
       lappend wrong "[$inst getName] [$inst getOrient] at [expr {[$box xMin] / double($unit)}] (plan $orient at $x)"
     }
     set halo [$inst getHalo]
-    if {$halo eq "NULL" || [$halo getDX] < $halo_needed} { lappend no_halo [$inst getName] }
+    if {$halo eq "NULL" || min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < $halo_needed} {
+      lappend no_halo [$inst getName]
+    }
   }
   result macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : "north R180/MX, south MY/R0, in their slots"}]
   result macro_halo [expr {![llength $no_halo]}] [expr {[llength $no_halo] ? "no halo on $no_halo" : "every macro has a $floorplan::macro_halo um halo"}]
@@ -89,7 +91,7 @@ if {[catch {
       dict lappend sides unplaced [$bterm getName]
       continue
     }
-    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$y >= [$die yMax] - 1000} {

@@ -54,11 +54,15 @@ foreach inst $flops {
   dict set domain $inst [scan_clock_root [$inst findITerm CLK]]
 }
 
-# A synchronizer's first stage takes its D straight from a flop of the other domain.
+# A synchronizer's first stage takes its D from a flop of the other domain, or is
+# the meta_q register of a synchronizer wrapper (its reset hides the source).
 set first_stage [dict create]
 foreach inst $flops {
   set source [scan_source_flop [[$inst findITerm D] getNet]]
   if {$source ne "" && [dict get $domain $source] ne [dict get $domain $inst]} {
+    dict set first_stage $inst 1
+  }
+  if {[string match *sync*meta_q* [$inst getName]]} {
     dict set first_stage $inst 1
   }
 }
