@@ -157,13 +157,15 @@ if {$core_area <= 0} {
 }
 
 # SIGNAL ROUTING LAYERS
-set routed 0
+set wired 0
+set connected 0
 set high {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr connected }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set routed 1
+  incr wired
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -193,7 +195,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {$routed} {
+if {$wired > 0} {
   judge [expr {[llength $high] == 0}] "signal nets or pins above M$top_signal_layer: [llength $high] [join [lrange $high 0 4] {, }]"
 } else {
   puts "      signal layers not judged: the database is not routed"
@@ -217,6 +219,13 @@ while {[llength $nets]} {
   }
 }
 set tree [expr {$clock_buffers > 1}]
+
+# Wires are extracted only when every connected net is routed. A partly
+# routed database gets the placement estimate instead.
+set routed [expr {$wired >= $connected}]
+if {$wired > 0 && !$routed} {
+  puts "      $wired of $connected signal nets routed, so clock arrivals use the placement estimate"
+}
 
 if {!$tree} {
   puts "      port register clock spread not judged: no clock tree yet"
