@@ -1,7 +1,7 @@
-# Moves the clock pin of the register behind msg_credit[0] from its tree leaf
-# to the core_clk port net, so that register sees almost no insertion delay.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
+
+# REGISTER BEHIND MSG_CREDIT[0]
 set net [[$block findBTerm {msg_credit[0]}] getNet]
 set register ""
 for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
@@ -18,6 +18,8 @@ for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
 if {$register eq ""} {
   error "clock_bypass: no register found behind msg_credit\[0\]"
 }
+
+# CLOCK FROM THE PORT, PAST THE TREE
 set clock_pin [$register findITerm CLK]
 $clock_pin disconnect
 $clock_pin connect [[$block findBTerm core_clk] getNet]

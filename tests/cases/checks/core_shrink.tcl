@@ -1,4 +1,3 @@
-# Halves the core width, which doubles the utilization.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set core [$block getCoreArea]

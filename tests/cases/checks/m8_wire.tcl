@@ -1,4 +1,3 @@
-# Reroutes one signal net as a single M8 wire between two of its cells.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M8]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Leaves one pin (SI or SE) of the tenth flop of a chain unconnected in a copy of a netlist.
 import re
 import sys
 from pathlib import Path

@@ -1,9 +1,9 @@
-# Swaps half of the LVT and RVT logic cells to their SLVT twins, which puts the
-# SLVT share far above the limit.
 read_db $::env(CASE_IN)
 set db [ord::get_db]
 set swapped 0
 set turn 0
+
+# Every second LVT or RVT logic cell
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem vt] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
