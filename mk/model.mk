@@ -24,6 +24,8 @@ model: model-tools
 	$(MODEL_RUN) $(MODEL_OUT) messages 6 'liveness property "staging drains'
 	$(MODEL_RUN) $(MODEL_OUT) messages 7 "picked out of arrival order"
 	$(MODEL_RUN) $(MODEL_OUT) messages 8 'invariant "a waiting thread holds no live message" failed'
+	$(MODEL_RUN) $(MODEL_OUT) messages 9 'invariant "no credits before the first enable" failed'
+	$(MODEL_RUN) $(MODEL_OUT) messages 10 'invariant "outstanding credits are with the dispatcher or on the link" failed'
 	$(MODEL_RUN) $(MODEL_OUT) pipeline 1 "no word from before the last wait"
 	$(MODEL_RUN) $(MODEL_OUT) pipeline 2 "never overwrites the thread's own write"
 	$(MODEL_RUN) $(MODEL_OUT) pipeline 3 "not-ready is the full bit"

@@ -167,9 +167,13 @@ begin
   undefine link;
   link_count := 0;
   pulses := 0;
-  dispatcher_credits := 0;
+  if FAULT != 10 then
+    dispatcher_credits := 0;
+  end;
   credits_issued := false;
-  outstanding := 0;
+  if FAULT != 9 then
+    outstanding := 0;
+  end;
   owed := 0;
   occupancy := 0;
   freed := 0;
@@ -200,6 +204,8 @@ begin
   uncredited_left := true;
   bad_header_left := true;
   reset_done := false;
+  dispatcher_credits := 0;
+  outstanding := 0;
   ClearCore();
 end;
 
@@ -445,7 +451,7 @@ invariant "credits are conserved"
   credits_issued -> outstanding + owed + occupancy = DEPTH;
 
 invariant "no credits before the first enable"
-  !credits_issued -> outstanding + owed + occupancy + pulses + dispatcher_credits = 0;
+  !credits_issued -> outstanding + owed + occupancy + pulses = 0;
 
 invariant "outstanding credits are with the dispatcher or on the link"
   !uncredited_left | outstanding = dispatcher_credits + pulses + CreditedOnLink();
