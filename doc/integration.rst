@@ -30,6 +30,7 @@ Rules for the cluster
 ---------------------
 
 * The dispatcher clears every credit that it holds for the cluster whenever ``core_rst_n`` is asserted, because the block issues its initial credits again after a core reset.
+* The cores' threads are reset with ``core_rst_n``. A thread must not wait across a core reset, because the reset marks every argument register full.
 * The dispatcher may use a returned credit from the cycle after the ``msg_credit`` pulse.
 * ``fabric_rst_n`` must be held for at least two ``fabric_clk`` cycles, so that the status handshake restarts cleanly.
 * Both resets are synchronous. They are timed as inputs of their own clock and must come from a register of that clock.

@@ -237,9 +237,10 @@ Credits
 The block keeps three counts for each core, all in the core clock domain. The outstanding count is the number of credits that the dispatcher holds. The owed count is the number of credits still to be returned. The occupancy is the number of staged messages. Once a core's initial credits have been issued, outstanding plus owed plus occupancy equals ``STAGING_DEPTH`` at every edge.
 
 * After a core reset, the first time that the core's enable is seen set in the core domain, ``STAGING_DEPTH`` credits are added to the owed count.
-* A freed entry (see `Delivery of a message`_) adds one credit to the owed count one edge after it is freed. A beat dropped for a header error adds one at edge *c+2*.
+* A freed entry (see `Delivery of a message`_) adds one credit to the owed count one edge after it is freed, and the occupancy falls at that same edge, so the sum above holds at every edge. A beat dropped for a header error adds one at edge *c+2*.
 * Whenever the owed count is not zero at an edge, the credit pulse is set for the following cycle, the owed count falls by one and the outstanding count rises by one. So a credit owed after edge *E* is pulsed in cycle *E+1*, and *k* owed credits are pulsed in *k* consecutive cycles.
 * An accepted beat, or one dropped for a header error, lowers the outstanding count at edge *c+2*.
+* The outstanding count rises at the edge that starts the pulse, so a beat sent in the pulse cycle itself is accepted. The dispatcher must not rely on this. The no-credit error bit records that a beat was dropped, not which one.
 
 Delivery of a message
 ---------------------
@@ -263,7 +264,7 @@ A message is dropped when a wait of its thread takes effect at an edge after the
 Completion
 ~~~~~~~~~~
 
-The current message completes at the edge at which its fourth pair is granted, or at the first edge at which it is dropped while current. Its staging entry is freed at that edge. The next message becomes current at the same edge, and its first pair can be granted at the next edge, so the write port never idles between messages. If no next message is assigned, a message picked at the completion edge becomes current directly.
+The current message completes at the edge at which its fourth pair is granted, or at the first edge at which it is dropped while current. A next message that was dropped before it became current completes at the edge after it becomes current, and the write port idles for that edge. Its staging entry is freed at that edge. The next message becomes current at the same edge, and its first pair can be granted at the next edge, so the write port never idles between messages. If no next message is assigned, a message picked at the completion edge becomes current directly.
 
 Latency
 ~~~~~~~
@@ -327,7 +328,7 @@ Both resets are synchronous, active low and used directly by the control registe
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags, so credits are issued again while the enable stays set. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready. ``msg_credit`` is low. The dispatcher must drop its credits for the cluster at the same time (integration rule). The enables and the AHB slave are not affected. The register file contents are kept.
+     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags, so credits are issued again while the enable stays set. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready. ``msg_credit`` is low. The dispatcher must drop its credits for the cluster at the same time, and the cores' threads are reset with it, so no thread waits across a core reset (integration rules). A thread that did would read its old a0-a7 as ready, because the reset sets every full bit. The enables and the AHB slave are not affected. The register file contents are kept.
    * - ``fabric_rst_n``
      - Clears the enables and the AHB slave's state. ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the reset. The core domain keeps its counts, staged messages and picks. With the enables clear, no new message is picked until firmware sets them again, and initial credits are not issued again.
 
