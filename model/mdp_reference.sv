@@ -15,7 +15,7 @@ module mdp_reference;
     logic [31:0] data;
   } read_slot_t;
 
-  int depth = 3;
+  int depth;
 
   // REGISTER FILE
   logic [31:0] regs  [CORES][256];
@@ -86,17 +86,41 @@ module mdp_reference;
 
   // POWER-UP
   initial begin
+    depth = 3;
+    error_count = 0;
+    count_wait_at_pick = 0;
+    count_drop_current = 0;
+    count_drop_next = 0;
+    count_pair_blocked = 0;
+    count_pair_masked = 0;
+    count_header_error = 0;
+    count_nocredit = 0;
+    count_back_to_back = 0;
+    count_grants = 0;
+    count_x0_write = 0;
+    count_initial = 0;
+    count_wb_wait_clash = 0;
     for (int n = 0; n < CORES; n++) begin
       for (int a = 0; a < 256; a++) begin
         regs[n][a] = 32'h0;
         known[n][a] = 0;
       end
+      for (int e = 0; e < SLOTS; e++) begin
+        entry_thread[n][e] = 0;
+        entry_pair[n][e] = 0;
+        entry_dropped[n][e] = 0;
+        for (int i = 0; i < 8; i++)
+          entry_words[n][e][i] = 32'h0;
+      end
+      accepted[n] = 0;
       clear_control(n);
       for (int r = 0; r < 2; r++)
         for (int s = 0; s < 4; s++)
           read_pipe[n][r][s] = '0;
     end
     beat_valid = 0;
+    beat_header = 16'h0;
+    beat_words = '0;
   end
 
   function automatic void report(string text);
@@ -161,10 +185,6 @@ module mdp_reference;
     return wait_valid[n] && wait_thread[n] == 3'(t);
   endfunction
 
-  function automatic bit pipeline_idle(int n);
-    return staged[n] == 0 && owed[n] == 0 && !free_pending[n] && !credit[n] && !wb_valid[n] && !wait_valid[n] && !wb_write[n] && !pair_write[n];
-  endfunction
-
   function automatic int next_thread(int n);
     if (assigned[n] < 2)
       return -1;
@@ -186,19 +206,27 @@ module mdp_reference;
   endfunction
 
   function automatic bit result_care(int n, int r);
-    return read_pipe[n][r][3].care;
+    read_slot_t slot;
+    slot = read_pipe[n][r][3];
+    return slot.care;
   endfunction
 
   function automatic bit result_known(int n, int r);
-    return read_pipe[n][r][3].known;
+    read_slot_t slot;
+    slot = read_pipe[n][r][3];
+    return slot.known;
   endfunction
 
   function automatic bit result_not_ready(int n, int r);
-    return read_pipe[n][r][3].not_ready;
+    read_slot_t slot;
+    slot = read_pipe[n][r][3];
+    return slot.not_ready;
   endfunction
 
   function automatic logic [31:0] result_data(int n, int r);
-    return read_pipe[n][r][3].data;
+    read_slot_t slot;
+    slot = read_pipe[n][r][3];
+    return slot.data;
   endfunction
 
   function automatic int total_accepted();
@@ -213,6 +241,8 @@ module mdp_reference;
   // Macro writes due at the reset edge or granted from a writeback already in the pipe are left undefined,
   // because the interface does not say whether a reset cancels them.
   task automatic reset_edge(int n);
+    read_slot_t slot;
+
     if (wb_write[n])
       known[n][wb_write_addr[n]] = 0;
     if (pair_write[n]) begin
@@ -230,13 +260,15 @@ module mdp_reference;
     // Reads in flight across a reset are left undefined, requests during reset return zero.
     for (int r = 0; r < 2; r++) begin
       for (int s = 3; s > 0; s--) begin
-        read_pipe[n][r][s] = read_pipe[n][r][s - 1];
-        if (read_pipe[n][r][s].valid)
-          read_pipe[n][r][s].care = 0;
+        slot = read_pipe[n][r][s - 1];
+        if (slot.valid)
+          slot.care = 0;
+        read_pipe[n][r][s] = slot;
       end
-      read_pipe[n][r][0] = '0;
-      read_pipe[n][r][0].care = 1;
-      read_pipe[n][r][0].known = 1;
+      slot = '0;
+      slot.care = 1;
+      slot.known = 1;
+      read_pipe[n][r][0] = slot;
     end
   endtask
 
@@ -265,12 +297,14 @@ module mdp_reference;
     int       number;
     int       pair;
     bit [1:0] mask;
+    read_slot_t slot;
 
     wait_before = waiting[n];
     staged_before = staged[n];
     outstanding_before = outstanding[n];
 
-    // initial credits after a core reset, taken at the first pulse of the block
+    // Initial credits after a core reset are aligned to the first credit pulse of the block, which must come
+    // one to three cycles after release. Elsewhere they follow the enable that the bench passes in.
     if (align_edges[n] > 0) begin
       align_edges[n]--;
       if (!initial_done[n] && dut_credit && align_edges[n] < 3) begin
@@ -398,7 +432,8 @@ module mdp_reference;
     end
     if (completed) begin
       for (int e = 0; e < SLOTS - 1; e++) begin
-        entry_words[n][e] = entry_words[n][e + 1];
+        for (int i = 0; i < 8; i++)
+          entry_words[n][e][i] = entry_words[n][e + 1][i];
         entry_thread[n][e] = entry_thread[n][e + 1];
         entry_pair[n][e] = entry_pair[n][e + 1];
         entry_dropped[n][e] = entry_dropped[n][e + 1];
@@ -445,23 +480,28 @@ module mdp_reference;
     for (int r = 0; r < 2; r++) begin
       read_pipe[n][r][3] = read_pipe[n][r][2];
 
-      read_pipe[n][r][2] = read_pipe[n][r][1];
-      if (read_pipe[n][r][2].valid && !read_pipe[n][r][2].not_ready && read_pipe[n][r][2].addr[4:0] != 5'd0) begin
-        read_pipe[n][r][2].data = regs[n][read_pipe[n][r][2].addr];
-        read_pipe[n][r][2].known = known[n][read_pipe[n][r][2].addr];
+      // data after the macro writes of edge R+3
+      slot = read_pipe[n][r][1];
+      if (slot.valid && !slot.not_ready && slot.addr[4:0] != 5'd0) begin
+        slot.data = regs[n][slot.addr];
+        slot.known = known[n][slot.addr];
       end
+      read_pipe[n][r][2] = slot;
 
-      read_pipe[n][r][1] = read_pipe[n][r][0];
-      number = int'(read_pipe[n][r][1].addr[4:0]);
-      thread = int'(read_pipe[n][r][1].addr[7:5]);
-      if (read_pipe[n][r][1].valid && number >= 10 && number <= 17)
-        read_pipe[n][r][1].not_ready = !full[n][thread][number - 10];
+      // full bit just after edge R+2
+      slot = read_pipe[n][r][0];
+      number = int'(slot.addr[4:0]);
+      thread = int'(slot.addr[7:5]);
+      if (slot.valid && number >= 10 && number <= 17)
+        slot.not_ready = !full[n][thread][number - 10];
+      read_pipe[n][r][1] = slot;
 
-      read_pipe[n][r][0] = '0;
-      read_pipe[n][r][0].valid = in_rd_valid[r];
-      read_pipe[n][r][0].addr = in_rd_addr[8 * r +: 8];
-      read_pipe[n][r][0].care = 1;
-      read_pipe[n][r][0].known = 1;
+      slot = '0;
+      slot.valid = in_rd_valid[r];
+      slot.addr = in_rd_addr[8 * r +: 8];
+      slot.care = 1;
+      slot.known = 1;
+      read_pipe[n][r][0] = slot;
     end
   endtask
 

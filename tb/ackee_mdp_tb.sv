@@ -281,7 +281,8 @@ module ackee_mdp_tb;
   int          max_read_latency;
 
   // AHB DRIVER AND MODEL
-  ahb_op_t     ahb_queue [$];
+  ahb_op_t     ahb_queue [128];      // ring of transfers not yet presented
+  int          ahb_head;
   int          ahb_pushed;
   int          ahb_done;
   int          ahb_background;      // 0 off, 1 status polling, 2 every kind
@@ -337,7 +338,9 @@ module ackee_mdp_tb;
     end
   end
 
-  // enable as the core domain sees it, two edges after the ENABLE register
+  // The core domain uses at each edge the ENABLE value that its two-flop synchronizer took two edges earlier.
+  // After a core reset the model takes the initial credits from the first credit pulse of the block instead,
+  // because the interface leaves open whether the synchronizer is reset with the core domain.
   always @(posedge core_clk) begin
     enable_history[2] <= enable_history[1];
     enable_history[1] <= enable_history[0];
@@ -456,6 +459,7 @@ module ackee_mdp_tb;
     latency_probe_start = 0;
     max_read_latency = -1;
     ahb_pushed = 0;
+    ahb_head = 0;
     ahb_done = 0;
     ahb_background = 0;
     ahb_enable_toggles = 0;
@@ -678,7 +682,7 @@ module ackee_mdp_tb;
   endtask
 
   // TRAFFIC GENERATOR
-  function automatic logic [7:0] random_read_address(int n);
+  function automatic logic [7:0] random_read_address();
     int pick;
     pick = below(100);
     if (pick < 45)
@@ -688,7 +692,7 @@ module ackee_mdp_tb;
     return address(below(8), plain_register());
   endfunction
 
-  function automatic logic [7:0] random_writeback_address(int n);
+  function automatic logic [7:0] random_writeback_address();
     if (chance(writeback_x0_rate))
       return address(below(8), 0);
     if (chance(writeback_arg_rate))
@@ -797,9 +801,9 @@ module ackee_mdp_tb;
         continue;
       for (int r = 0; r < 2; r++)
         if (!req_rd_valid[n][r] && chance(read_rate))
-          read(n, r, random_read_address(n));
+          read(n, r, random_read_address());
       if (!req_wb_valid[n] && chance(writeback_rate))
-        writeback(n, random_writeback_address(n), random32());
+        writeback(n, random_writeback_address(), random32());
       if (!req_wait_valid[n] && chance(wait_rate))
         random_wait(n);
     end
@@ -846,7 +850,9 @@ module ackee_mdp_tb;
   endfunction
 
   function automatic void ahb_push(ahb_op_t op);
-    ahb_queue.push_back(op);
+    if (ahb_pushed - ahb_head >= 128)
+      fail("AHB transfer queue overflow");
+    ahb_queue[ahb_pushed % 128] = op;
     ahb_pushed++;
   endfunction
 
@@ -903,10 +909,10 @@ module ackee_mdp_tb;
   task automatic fabric_drive();
     ahb_op_t op;
     bit take;
-    if (ahb_background != 0 && ahb_queue.size() == 0)
+    if (ahb_background != 0 && ahb_head == ahb_pushed)
       background_op();
-    take = ahb_queue.size() > 0;
-    op = take ? ahb_queue[0] : ahb_idle();
+    take = ahb_head != ahb_pushed;
+    op = take ? ahb_queue[ahb_head % 128] : ahb_idle();
     // Hold an op back where it would stall a data phase or meet a case the interface leaves open:
     // a reset during a data phase, and a read of ENABLE right behind a write to it.
     if (take && (op.reset || !op.ready) && (dp_active || err_stage != 0))
@@ -930,7 +936,7 @@ module ackee_mdp_tb;
     applied_hwdata = ahb_hwdata;
     applied_from_queue = take && err_stage != 1;
     if (applied_from_queue)
-      void'(ahb_queue.pop_front());
+      ahb_head++;
   endtask
 
   function automatic void check_status(int n, logic [31:0] data);
@@ -1978,18 +1984,26 @@ module ackee_mdp_tb;
       random_state = 32'h1;
     $display("test %s, seed %0d", test_name, seed);
     @(cycle_start);
-    case (test_name)
-      "reads":        test_reads();
-      "messages":     test_messages();
-      "collisions":   test_collisions();
-      "link_errors":  test_link_errors();
-      "ahb":          test_ahb();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "random":       test_random();
-      "workload":     test_workload();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "reads")
+      test_reads();
+    else if (test_name == "messages")
+      test_messages();
+    else if (test_name == "collisions")
+      test_collisions();
+    else if (test_name == "link_errors")
+      test_link_errors();
+    else if (test_name == "ahb")
+      test_ahb();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "fabric_reset")
+      test_fabric_reset();
+    else if (test_name == "random")
+      test_random();
+    else if (test_name == "workload")
+      test_workload();
+    else
+      fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
 
