@@ -49,7 +49,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The target density follows the uniform lower bound, so that each core's
+# logic spreads over its own slot instead of crowding towards the link input.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(FLOW_RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_SCRIPT_DIR := $(FLOW_PROJECT)/flow/scripts
-FLOW_SDC := $(FLOW_PROJECT)/flow/constraints/func.sdc $(FLOW_PROJECT)/flow/constraints/shift.sdc
+FLOW_SDC := $(FLOW_PROJECT)/flow/constraints/func.sdc
 
 # STAGE INPUT STAMPS
 # A stamp holds the content hash of a stage's inputs and is rewritten only when
@@ -41,7 +41,7 @@ FORCE:
 define flow_stamp
 $(FLOW_STAMPS)/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_SYNTH_DONT_USE) $(FLOW_CORES)'; } > $$@.new
+	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_SYNTH_DONT_USE)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
@@ -52,7 +52,8 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash $(FLOW_PROJECT)/flo
 $(eval $(call flow_stamp,global_place,$(FLOW_STAMPS)/floorplan.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl)))
 $(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash))
-$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash $(addprefix $(FLOW_SCRIPT_DIR)/,cts.tcl post_cts.tcl)))
+$(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl)))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl))
 
@@ -146,7 +147,7 @@ flow-report-%: FORCE
 	FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb $(if $(filter cts route final,$*),FLOW_REPORT_TREE=1) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=report_$*
 	cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb FLOW_CONGESTION_REPORT=$(FLOW_BUILD)/congestion_$*.rpt \
-	  $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_CORES) -exit flow/scripts/congestion.tcl > $(FLOW_BUILD)/congestion_$*.log
+	  $(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit flow/scripts/congestion.tcl > $(FLOW_BUILD)/congestion_$*.log
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_BUILD)/congestion_$*.log
 
 # LAYOUT PICTURE

@@ -37,8 +37,8 @@ set core_inputs [get_ports {core*_rd*_valid core*_rd*_addr* core*_wb_valid core*
   core*_wait_valid core*_wait_thread* msg_valid msg_header* msg_words* core_rst_n}]
 set core_outputs [get_ports {core*_rd*_data* core*_rd*_not_ready core*_wb_hold msg_credit*}]
 for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_inputs [get_ports "scan_in\\[$chain\\]"]
-  lappend core_outputs [get_ports "scan_out\\[$chain\\]"]
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

@@ -41,6 +41,11 @@ if {[catch {
   set wrong {}
   set no_halo {}
   set halo_needed [expr {round($floorplan::macro_halo * $unit)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lappend rows [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+  }
   foreach inst $macros {
     set core [floorplan::macro_core $inst]
     set copy [floorplan::macro_copy $inst]
@@ -50,13 +55,21 @@ if {[catch {
     if {[$inst getOrient] ne $orient || $dx > 0.2} {
       lappend wrong "[$inst getName] [$inst getOrient] at [expr {[$box xMin] / double($unit)}] (plan $orient at $x)"
     }
-    set halo [$inst getHalo]
-    if {$halo eq "NULL" || min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < $halo_needed} {
-      lappend no_halo [$inst getName]
+    # The keep-out is the rows cut around each macro.
+    set keep [expr {$halo_needed - 1}]
+    set left [expr {[$box xMin] - $keep}]
+    set bottom [expr {[$box yMin] - $keep}]
+    set right [expr {[$box xMax] + $keep}]
+    set top [expr {[$box yMax] + $keep}]
+    foreach row $rows {
+      if {[lindex $row 0] < $right && $left < [lindex $row 2] && [lindex $row 1] < $top && $bottom < [lindex $row 3]} {
+        lappend no_halo [$inst getName]
+        break
+      }
     }
   }
   result macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong "; "] : "north R180/MX, south MY/R0, in their slots"}]
-  result macro_halo [expr {![llength $no_halo]}] [expr {[llength $no_halo] ? "no halo on $no_halo" : "every macro has a $floorplan::macro_halo um halo"}]
+  result macro_halo [expr {![llength $no_halo]}] [expr {[llength $no_halo] ? "rows within $floorplan::macro_halo um of $no_halo" : "rows cut $floorplan::macro_halo um around every macro"}]
 
   # CHANNEL BLOCKAGES
   lassign [floorplan::macro_row] row_bottom row_top
@@ -153,6 +166,26 @@ if {[catch {
   }
   result scan_flops [expr {![llength $plain] && $scan_flops > 0}] \
     "$scan_flops scan flops, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+  # Repair may have put buffers on the scan nets, so each step follows buffers.
+  proc next_in_chain {net chain} {
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { return port }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend nets $output }
+        }
+      }
+    }
+    return ""
+  }
   set lengths {}
   set broken {}
   for {set chain 0} {$chain < 16} {incr chain} {
@@ -160,16 +193,9 @@ if {[catch {
     set length 0
     set ended 0
     while {$net ne "NULL" && $length <= $scan_flops} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-      }
-      if {$next eq ""} {
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
-        }
-        break
-      }
+      set next [next_in_chain $net $chain]
+      if {$next eq "port"} { set ended 1 }
+      if {$next eq "" || $next eq "port"} break
       incr length
       set net [[$next findITerm QN] getNet]
     }

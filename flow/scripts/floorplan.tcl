@@ -20,12 +20,6 @@ foreach inst $macros {
     [expr {[$box xMin] / double([floorplan::dbu])}] [expr {[$box yMin] / double([floorplan::dbu])}]]
 }
 
-# HALOS
-set halo [expr {round($floorplan::macro_halo * [floorplan::dbu])}]
-foreach inst $macros {
-  $inst setHalo $halo $halo $halo $halo 0
-}
-
 # PIN CHANNELS
 # Soft blockages keep the global placer out of the channels, which are left
 # to the pin escapes and to the hold buffers that legalization puts there.

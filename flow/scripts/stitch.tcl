@@ -178,18 +178,36 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $si connect $net
     set net [scan_output_net $block $inst]
   }
+  # The port may already have a buffer from port buffering, fed by a tie cell.
+  # The chain then enters that buffer and the tie cell goes.
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$port getNet]
-  $port disconnect
-  $port connect $net
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
+  set entry ""
+  set port_net [$port getNet]
+  while {$port_net ne "NULL"} {
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {[llength [$tie_net getITerms]] == 0} { odb::dbNet_destroy $tie_net }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set entry [[$driver getInst] findITerm A]
+    set port_net [$entry getNet]
+  }
+  if {$entry eq ""} {
+    $port disconnect
+    $port connect $net
+  } else {
+    $entry disconnect
+    $entry connect $net
+  }
+  if {$port_net ne "NULL" && $port_net ne $net && [llength [$port_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {!$loads} {
+      foreach iterm [$port_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $port_net
+    }
   }
   lappend lengths [llength $members]
 }

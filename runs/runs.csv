@@ -1,0 +1,2 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+flow-01,global_place,-23.0,-46,-4.8,0,,6467,42727,1f0723b
