@@ -961,7 +961,7 @@ module ackee_mdp_tb;
     data = ahb_hrdata;
     ahb_last_rdata = data;
     if (dp_addr >= ADDR_STATUS && dp_addr < ADDR_STATUS + 8'd32) begin
-      check_status(int'(dp_addr - ADDR_STATUS) / 4, data);
+      check_status(int'(dp_addr[4:2]), data);
       return;
     end
     if (dp_addr == ADDR_PARAMS && !params_known) begin
