@@ -134,19 +134,19 @@ def next_stage(netlist, net, scan_out):
     # Buffers and inverters that repair or hold fixing put on a shift path are
     # followed, so every net is searched for the one SI pin or port it reaches.
     found = []
-    frontier = [(net, 0)]
+    frontier = [(net, 0, 0)]
     seen = {net}
     while frontier:
-        current, inversions = frontier.pop()
+        current, inversions, repeaters = frontier.pop()
         if current == scan_out:
-            found.append((None, inversions))
-        followers = [(alias, inversions) for alias in netlist.aliases.get(current, [])]
+            found.append((None, inversions, repeaters))
+        followers = [(alias, inversions, repeaters) for alias in netlist.aliases.get(current, [])]
         for inst, pin in netlist.loads.get(current, []):
             cell = netlist.cell[inst]
             if pin == "SI" and is_scan_flop(cell):
-                found.append((inst, inversions))
+                found.append((inst, inversions, repeaters))
             elif pin == "A" and (is_buffer(cell) or is_inverter(cell)) and "Y" in netlist.pins[inst]:
-                followers.append((netlist.pins[inst]["Y"], inversions + is_inverter(cell)))
+                followers.append((netlist.pins[inst]["Y"], inversions + is_inverter(cell), repeaters + 1))
         for follower in followers:
             if follower[0] not in seen:
                 seen.add(follower[0])
@@ -181,17 +181,19 @@ def trace(netlist):
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
+        repeaters = 0
         roots = set()
         problem = None
         members = set()
         while problem is None:
             found = next_stage(netlist, net, scan_out)
             if len(found) != 1:
-                what = "nothing" if not found else ", ".join(inst or scan_out for inst, _ in found)
+                what = "nothing" if not found else ", ".join(inst or scan_out for inst, *_ in found)
                 problem = f"net {net} after {length} flops reaches {what}"
                 break
-            inst, extra = found[0]
+            inst, extra, hops = found[0]
             inversions += extra
+            repeaters += hops
             if inst is None:
                 break
             if inst in members:
@@ -207,7 +209,7 @@ def trace(netlist):
         expected = "fabric_clk" if chain == FABRIC_CHAIN else "core_clk"
         if problem is None and roots != {expected}:
             problem = f"clocked from {', '.join(sorted(roots))}, not {expected}"
-        results.append((chain, length, inversions % 2, sorted(roots), problem))
+        results.append((chain, length, inversions % 2, repeaters, sorted(roots), problem))
     return results
 
 
@@ -217,18 +219,18 @@ def main():
     results = trace(netlist)
 
     print(f"scan chains of {netlist.top} in {netlist_path}")
-    print(f"{'chain':>5} {'flops':>6} {'inverts':>7}  clock")
-    for chain, length, invert, roots, problem in results:
+    print(f"{'chain':>5} {'flops':>6} {'repeaters':>9} {'inverts':>7}  clock")
+    for chain, length, invert, repeaters, roots, problem in results:
         clock = ", ".join(roots) if roots else "-"
-        print(f"{chain:>5} {length:>6} {'yes' if invert else 'no':>7}  {clock}")
+        print(f"{chain:>5} {length:>6} {repeaters:>9} {'yes' if invert else 'no':>7}  {clock}")
         if problem:
             print(f"      chain {chain}: {problem}")
-    total = sum(length for _, length, _, _, problem in results if problem is None)
+    total = sum(length for _, length, *_, problem in results if problem is None)
     print(f"{total} flops on traced chains")
 
     # Icarus takes no unpacked array parameters, so flags are packed and lengths come from a function.
     with open(header_path, "w") as header:
-        inverts = "".join(str(invert) for _, _, invert, _, _ in reversed(results))
+        inverts = "".join(str(invert) for _, _, invert, *_ in reversed(results))
         traced = "".join("0" if problem else "1" for *_, problem in reversed(results))
         header.write(f"localparam bit [{CHAINS - 1}:0] CHAIN_INVERTS = {CHAINS}'b{inverts};\n")
         header.write(f"localparam bit [{CHAINS - 1}:0] CHAIN_TRACED = {CHAINS}'b{traced};\n")
