@@ -16,25 +16,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ackee_mdp_tb",
-    "files": ["model/mdp_reference.sv", "tb/ackee_mdp_tb.sv"],
+    "files": [
+      "model/mdp_reference.sv",
+      "tb/ackee_mdp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=reads"]
+    "plusargs": [
+      "+test=reads",
+      "+test=messages",
+      "+test=collisions",
+      "+test=link_errors",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mdp_reference.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_messages_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_messages_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
