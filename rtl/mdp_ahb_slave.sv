@@ -94,7 +94,13 @@ module mdp_ahb_slave #(
   logic [31:0] status_word;
   logic        status_selected;
 
-  assign core_status = status_q[16*word_q[2:0] +: 16];
+  always_comb begin
+    core_status = status_q[15:0];
+    for (int core = 1; core < 8; core++) begin
+      if (word_q[2:0] == 3'(core))
+        core_status = status_q[16*core +: 16];
+    end
+  end
   assign status_word = {14'd0, core_status[15:6], 1'b0, core_status[5:3], 1'b0, core_status[2:0]};
   assign status_selected = word_q[5:3] == 3'b001;
 

@@ -81,16 +81,20 @@ module mdp_full_empty (
     wait_clear = 8'd0;
     full_clear = 64'd0;
     full_set = 64'd0;
-    if (wait_valid_p1) begin
+    if (wait_valid_p1)
       wait_set[wait_thread_p1] = 1'b1;
-      full_clear[8*wait_thread_p1 +: 8] = 8'hff;
+    for (int thread = 0; thread < 8; thread++) begin
+      if (wait_valid_p1 && wait_thread_p1 == 3'(thread))
+        full_clear[8*thread +: 8] = 8'hff;
     end
     if (pick)
       wait_clear[pick_thread] = 1'b1;
     if (writeback_set)
       full_set[writeback_index] = 1'b1;
-    if (pair_grant)
-      full_set[pair_base +: 2] = 2'b11;
+    if (pair_grant) begin
+      full_set[pair_base] = 1'b1;
+      full_set[pair_base + 6'd1] = 1'b1;
+    end
   end
 
   // A pair sets both of its bits, which matches setting only the halves that it

@@ -51,7 +51,13 @@ module mdp_write_arbiter (
   logic [63:0] write_data_q;
   logic [63:0] pair_data;
 
-  assign pair_data = head_words[64*pair_index +: 64];
+  always_comb begin
+    pair_data = head_words[63:0];
+    for (int pair = 1; pair < 4; pair++) begin
+      if (pair_index == 2'(pair))
+        pair_data = head_words[64*pair +: 64];
+    end
+  end
 
   // A writeback presented before a core reset is still written, but no pair is
   // granted at a reset edge because the reset clears the picker.
