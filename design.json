@@ -59,7 +59,9 @@
       "+test=fabric_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
