@@ -279,7 +279,7 @@ While a core's enable is clear in the core domain, no new message is picked for 
 AHB-Lite registers
 ------------------
 
-The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fabric_clk`` edge (NONSEQ and SEQ are treated alike). Only 32-bit transfers to word-aligned addresses are supported. A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes nothing. A transfer to an unmapped address reads zero and ignores writes. Read data is driven in the data phase and ``ahb_hrdata`` is otherwise undefined. Write data is taken from the data phase.
+The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fabric_clk`` edge (NONSEQ and SEQ are treated alike). Only 32-bit transfers to word-aligned addresses are supported. A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes nothing. A transfer to an unmapped address reads zero and ignores writes. Read data is driven in the data phase and ``ahb_hrdata`` is otherwise undefined. Write data is taken from the data phase, and a read whose address phase falls in the data phase of a write to the same register returns the written value.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -320,6 +320,8 @@ Resets
 ------
 
 Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released.
+
+Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read presented before that edge still returns its result four cycles after its request, as if no reset had come, except that the operand outputs read zero with not-ready low from the first reset edge on. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
