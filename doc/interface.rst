@@ -321,7 +321,7 @@ Resets
 
 Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released.
 
-Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read presented before that edge still returns its result four cycles after its request, as if no reset had come, except that the operand outputs read zero with not-ready low from the first reset edge on. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
+Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read whose edge *R+1* is not a reset edge goes on through the pipe. At every reset edge the operand outputs are loaded with zero data and low not-ready, so its result appears in cycle *R+4* only if edge *R+4* is not a reset edge, and if edge *R+2* is a reset edge the read sees every full bit set. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
