@@ -120,11 +120,11 @@ flow-check:
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on the placed database, and must fail on every database that
 # a case in tests/cases/floorplan spoils.
-FLOORPLAN_CHECK = cd $(FLOW_PROJECT) && PROJECT_DIR=$(FLOW_PROJECT) $(OPENROAD_EXE) -no_init -no_splash -exit \
-  flow/scripts/check_floorplan.tcl
+floorplan_check = cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(1) PROJECT_DIR=$(FLOW_PROJECT) \
+  $(OPENROAD_EXE) -no_init -no_splash -exit flow/scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_ODB)
-	FLOW_CHECK_DB=$(PLACED_ODB) $(FLOORPLAN_CHECK)
+	$(call floorplan_check,$(PLACED_ODB))
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk check-floorplan-cases
 
 check-floorplan-cases: $(PLACED_ODB)
@@ -134,7 +134,7 @@ check-floorplan-cases: $(PLACED_ODB)
 	  ( cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(PLACED_ODB) FLOW_CASE_DB=$(FLOW_BUILD)/case_$$name.odb \
 	    $(OPENROAD_EXE) -no_init -no_splash -exit $$case ) > $$log 2>&1 \
 	    || { echo "$$name: could not spoil the database (see $$log)"; exit 1; }; \
-	  if FLOW_CHECK_DB=$(FLOW_BUILD)/case_$$name.odb $(FLOORPLAN_CHECK) >> $$log 2>&1; then \
+	  if ( $(call floorplan_check,$(FLOW_BUILD)/case_$$name.odb) ) >> $$log 2>&1; then \
 	    echo "$$name: the check passed a spoiled database"; exit 1; fi; \
 	  grep -E '^FAIL|passed, ' $$log | sed "s/^/$$name: /"; \
 	done

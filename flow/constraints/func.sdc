@@ -79,6 +79,10 @@ set_output_delay {*}$core_clock -min 0 $core_scan_out
 if {[info exists ::env(ACKEE_FLOW_SCAN_EN_FREE)]} {
   set_input_delay {*}$core_clock -max 427 [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+  # Only the flow reads this. scan_en is left free for the hold repair of the
+  # shift paths; it changes only while the 10 ns shift clock runs, so its
+  # setup to the functional clocks is not repaired.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # FABRIC_CLK: AHB-LITE SLAVE

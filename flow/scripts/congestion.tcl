@@ -4,4 +4,4 @@
 read_db $::env(FLOW_CHECK_DB)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_report_file $::env(FLOW_CONGESTION_REPORT)
+global_route -allow_congestion -verbose -congestion_report_file $::env(FLOW_CONGESTION_REPORT)

@@ -32,14 +32,15 @@ for {set core 0} {$core < 8} {incr core} {
 }
 
 # ECO SITES
-# A half-density strip on the east side of each pair, where the write arbiter
-# sits, and one at the west end keep free sites for two later ECOs.
+# A strip on the east side of each pair, where the write arbiter sits, and one
+# at the west end are kept out of global placement, so that free sites remain
+# there for two later ECOs. Soft blockages are used because the detailed
+# placer rejects the fixed end caps inside a partial blockage (DPL-0004).
 for {set core 0} {$core < 8} {incr core} {
   lassign [floorplan::pair_span $core] left right
-  set x0 [expr {$right + $floorplan::macro_halo}]
-  create_blockage -region [list $x0 $row_bottom [expr {$x0 + $floorplan::eco_strip}] $row_top] -max_density 50
+  set x0 [expr {$right + $floorplan::macro_halo + 0.5}]
+  create_blockage -region [list $x0 $row_bottom [expr {$x0 + $floorplan::eco_strip}] $row_top] -soft
 }
 lassign [floorplan::core_box] core_x0 core_y0 core_x1 core_y1
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
-create_blockage -region [list [expr {$core_x0 + 4.0}] [expr {$middle - 8.0}] [expr {$core_x0 + 8.0}] [expr {$middle + 8.0}]] \
-  -max_density 50
+create_blockage -region [list [expr {$core_x0 + 4.0}] [expr {$middle - 8.0}] [expr {$core_x0 + 8.0}] [expr {$middle + 8.0}]] -soft

@@ -6,7 +6,7 @@ namespace eval floorplan {
   variable west_end 20.0       ;# ingress, credits, AHB slave, synchronizers, clock roots
   variable slot_count 4
   variable macro_halo 1.0
-  variable eco_strip 2.0       ;# half-density strip beside each facing pair, kept for ECOs
+  variable eco_strip 2.0       ;# strip beside each facing pair, kept free for ECOs
 }
 
 proc floorplan::dbu {} {

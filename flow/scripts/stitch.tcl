@@ -1,8 +1,8 @@
 # SCAN STITCHING
 # 16 chains, scan_in[i] -> chain i -> scan_out[i]. Chains 0 to 14 hold the
 # core_clk flops, grouped by region (west end, then slots 0 to 3) with chains
-# shared out by flop count. Chain 15 holds the fabric_clk flops. Each group is
-# ordered in a serpentine over 5 um wide columns. SDFH has only QN, so every
+# shared out by flop count. Chain 15 holds the fabric_clk flops. Each region is
+# ordered by clock net, then in a serpentine over 5 um wide columns. SDFH has only QN, so every
 # flop inverts the shifted data: a chain of odd length inverts it end to end.
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -125,16 +125,38 @@ proc scan_serpentine {insts} {
   return $ordered
 }
 
+# Within a region, flops behind the same clock net (a gated net or the ungated
+# clock) follow each other, so that most shift paths start and end on one
+# branch of the tree and need no hold buffer. Clock nets come west to east.
+proc scan_order {insts} {
+  set unit [floorplan::dbu]
+  set by_clock [dict create]
+  foreach inst $insts {
+    dict lappend by_clock [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {clock members} $by_clock {
+    set sum 0.0
+    foreach inst $members { set sum [expr {$sum + [lindex [$inst getLocation] 0]}] }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[scan_serpentine [lindex $item 1]]
+  }
+  return $ordered
+}
+
 set chains {}
 foreach region $regions {
-  set ordered [scan_serpentine [dict get $groups $region]]
+  set ordered [scan_order [dict get $groups $region]]
   set count [dict get $share $region]
   set length [expr {int(ceil(double([llength $ordered]) / $count))}]
   for {set i 0} {$i < $count} {incr i} {
     lappend chains [lrange $ordered [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
   }
 }
-lappend chains [scan_serpentine [dict get $groups fabric]]
+lappend chains [scan_order [dict get $groups fabric]]
 
 # STITCH
 proc scan_port_net {block name} {
