@@ -10,6 +10,8 @@ module mdp_reference;
     logic        valid;
     logic        care;        // result is defined by the interface
     logic        known;       // data is defined (register written since power-up)
+    logic        crossed;     // in the pipe at a core reset edge
+    logic        forced;      // full bit clear before a reset edge R+2
     logic [7:0]  addr;
     logic        not_ready;
     logic [31:0] data;
@@ -81,6 +83,14 @@ module mdp_reference;
   int count_x0_write;
   int count_initial;
   int count_wb_wait_clash;
+  int count_reset_read_through;  // results after a core reset edge
+  int count_reset_read_full;
+  int count_reset_read_zeroed;
+  int count_reset_write;
+  int count_reset_writeback;
+  int count_reset_wait;
+  int count_reset_beat;
+  int count_reset_pairs;
 
   int error_count;
 
@@ -100,6 +110,14 @@ module mdp_reference;
     count_x0_write = 0;
     count_initial = 0;
     count_wb_wait_clash = 0;
+    count_reset_read_through = 0;
+    count_reset_read_full = 0;
+    count_reset_read_zeroed = 0;
+    count_reset_write = 0;
+    count_reset_writeback = 0;
+    count_reset_wait = 0;
+    count_reset_beat = 0;
+    count_reset_pairs = 0;
     for (int n = 0; n < CORES; n++) begin
       for (int a = 0; a < 256; a++) begin
         regs[n][a] = 32'h0;
@@ -237,38 +255,90 @@ module mdp_reference;
     return sum;
   endfunction
 
-  // RESET EDGE
-  // Macro writes due at the reset edge or granted from a writeback already in the pipe are left undefined,
-  // because the interface does not say whether a reset cancels them.
-  task automatic reset_edge(int n);
-    read_slot_t slot;
-
-    if (wb_write[n])
-      known[n][wb_write_addr[n]] = 0;
-    if (pair_write[n]) begin
-      if (pair_write_mask[n][0])
-        known[n][pair_write_addr[n]] = 0;
-      if (pair_write_mask[n][1])
-        known[n][pair_write_addr[n] + 8'd1] = 0;
+  // MACRO WRITES
+  function automatic void apply_writes(int n);
+    if (wb_write[n]) begin
+      regs[n][wb_write_addr[n]] = wb_write_data[n];
+      known[n][wb_write_addr[n]] = 1;
+      wb_write[n] = 0;
     end
-    if (wb_valid[n] && wb_addr[n][4:0] != 5'd0)
-      known[n][wb_addr[n]] = 0;
-
-    clear_control(n);
-    align_edges[n] = 4;
-
-    // Reads in flight across a reset are left undefined, requests during reset return zero.
-    for (int r = 0; r < 2; r++) begin
-      for (int s = 3; s > 0; s--) begin
-        slot = read_pipe[n][r][s - 1];
-        if (slot.valid)
-          slot.care = 0;
-        read_pipe[n][r][s] = slot;
+    if (pair_write[n]) begin
+      if (pair_write_mask[n][0]) begin
+        regs[n][pair_write_addr[n]] = pair_write_data[n][31:0];
+        known[n][pair_write_addr[n]] = 1;
       end
+      if (pair_write_mask[n][1]) begin
+        regs[n][pair_write_addr[n] + 8'd1] = pair_write_data[n][63:32];
+        known[n][pair_write_addr[n] + 8'd1] = 1;
+      end
+      pair_write[n] = 0;
+    end
+  endfunction
+
+  // macro read at edge R+3, after the writes of that edge
+  function automatic read_slot_t read_macro(int n, read_slot_t slot);
+    if (slot.valid && !slot.not_ready && slot.addr[4:0] != 5'd0) begin
+      slot.data = regs[n][slot.addr];
+      slot.known = known[n][slot.addr];
+    end
+    return slot;
+  endfunction
+
+  // RESET EDGE
+  // Writes already granted and a writeback registered at the edge before go on to the macros. Reads registered
+  // before the reset go on through the pipe, see every full bit set at a reset edge R+2, and are replaced at the
+  // output by zero at a reset edge R+4.
+  task automatic reset_edge(int n, logic [31:0] in_wb_data);
+    read_slot_t slot;
+    bit         carry;
+    logic [7:0] carry_addr;
+
+    if (wb_write[n] || pair_write[n])
+      count_reset_write++;
+    apply_writes(n);
+    carry = wb_valid[n] && wb_addr[n][4:0] != 5'd0;
+    carry_addr = wb_addr[n];
+    if (carry)
+      count_reset_writeback++;
+    if (wait_valid[n])
+      count_reset_wait++;
+    if (beat_valid && beat_header[2:0] == 3'(n))
+      count_reset_beat++;
+    if (assigned[n] > 0 && !entry_dropped[n][0])
+      count_reset_pairs++;
+
+    for (int r = 0; r < 2; r++) begin
+      slot = read_pipe[n][r][2];
+      if (slot.valid)
+        count_reset_read_zeroed++;
+      slot = '0;
+      slot.care = 1;
+      slot.known = 1;
+      read_pipe[n][r][3] = slot;
+
+      slot = read_macro(n, read_pipe[n][r][1]);
+      slot.crossed = slot.valid;
+      read_pipe[n][r][2] = slot;
+
+      slot = read_pipe[n][r][0];
+      slot.crossed = slot.valid;
+      slot.forced = slot.valid && slot.addr[4:0] >= 5'd10 && slot.addr[4:0] <= 5'd17
+                    && !full[n][slot.addr[7:5]][slot.addr[4:0] - 5'd10];
+      read_pipe[n][r][1] = slot;
+
       slot = '0;
       slot.care = 1;
       slot.known = 1;
       read_pipe[n][r][0] = slot;
+    end
+
+    clear_control(n);
+    align_edges[n] = 4;
+
+    if (carry) begin
+      wb_write[n] = 1;
+      wb_write_addr[n] = carry_addr;
+      wb_write_data[n] = in_wb_data;
     end
   endtask
 
@@ -327,22 +397,7 @@ module mdp_reference;
     end
 
     // macro writes granted at the previous edge
-    if (wb_write[n]) begin
-      regs[n][wb_write_addr[n]] = wb_write_data[n];
-      known[n][wb_write_addr[n]] = 1;
-      wb_write[n] = 0;
-    end
-    if (pair_write[n]) begin
-      if (pair_write_mask[n][0]) begin
-        regs[n][pair_write_addr[n]] = pair_write_data[n][31:0];
-        known[n][pair_write_addr[n]] = 1;
-      end
-      if (pair_write_mask[n][1]) begin
-        regs[n][pair_write_addr[n] + 8'd1] = pair_write_data[n][63:32];
-        known[n][pair_write_addr[n] + 8'd1] = 1;
-      end
-      pair_write[n] = 0;
-    end
+    apply_writes(n);
 
     // beat check and staging
     if (beat_valid && beat_header[2:0] == 3'(n)) begin
@@ -478,15 +533,15 @@ module mdp_reference;
 
     // read pipelines
     for (int r = 0; r < 2; r++) begin
-      read_pipe[n][r][3] = read_pipe[n][r][2];
+      slot = read_pipe[n][r][2];
+      read_pipe[n][r][3] = slot;
+      if (slot.crossed)
+        count_reset_read_through++;
+      if (slot.forced)
+        count_reset_read_full++;
 
       // data after the macro writes of edge R+3
-      slot = read_pipe[n][r][1];
-      if (slot.valid && !slot.not_ready && slot.addr[4:0] != 5'd0) begin
-        slot.data = regs[n][slot.addr];
-        slot.known = known[n][slot.addr];
-      end
-      read_pipe[n][r][2] = slot;
+      read_pipe[n][r][2] = read_macro(n, read_pipe[n][r][1]);
 
       // full bit just after edge R+2
       slot = read_pipe[n][r][0];
@@ -525,7 +580,7 @@ module mdp_reference;
 
     if (!rst_n) begin
       for (int n = 0; n < CORES; n++)
-        reset_edge(n);
+        reset_edge(n, in_wb_data[32 * n +: 32]);
       beat_valid = 0;
       return;
     end

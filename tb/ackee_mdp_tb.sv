@@ -304,6 +304,10 @@ module ackee_mdp_tb;
   real         dp_start;
   logic [31:0] ahb_last_rdata;
   bit          params_known;
+  int          count_abandoned_writes;   // data phases that met a fabric reset
+  int          count_abandoned_reads;
+  int          count_abandoned_errors;
+  int          count_read_behind_write;
 
   // STATUS HISTORY
   real         status_time [HISTORY];
@@ -475,6 +479,10 @@ module ackee_mdp_tb;
     dp_start = 0.0;
     ahb_last_rdata = 32'h0;
     params_known = 0;
+    count_abandoned_writes = 0;
+    count_abandoned_reads = 0;
+    count_abandoned_errors = 0;
+    count_read_behind_write = 0;
     status_count = 0;
     last_reset_time = 0.0;
   endfunction
@@ -840,6 +848,14 @@ module ackee_mdp_tb;
     return op;
   endfunction
 
+  // fabric_rst_n low for one cycle, with a write to ENABLE at the pins that must be ignored
+  function automatic ahb_op_t fabric_reset_op();
+    ahb_op_t op;
+    op = ahb_transfer(1, ADDR_ENABLE, 32'hff);
+    op.reset = 1;
+    return op;
+  endfunction
+
   function automatic ahb_op_t ahb_idle();
     ahb_op_t op;
     op = ahb_transfer(random32() % 2 == 1, 8'(random32()), random32());
@@ -913,11 +929,8 @@ module ackee_mdp_tb;
       background_op();
     take = ahb_head != ahb_pushed;
     op = take ? ahb_queue[ahb_head % 128] : ahb_idle();
-    // Hold an op back where it would stall a data phase or meet a case the interface leaves open:
-    // a reset during a data phase, and a read of ENABLE right behind a write to it.
-    if (take && (op.reset || !op.ready) && (dp_active || err_stage != 0))
-      take = 0;
-    if (take && !op.write && op.addr == ADDR_ENABLE && dp_active && dp_write && dp_addr == ADDR_ENABLE)
+    // In a data phase of this slave hready is its own hreadyout, so an op with hready low waits for an idle bus.
+    if (take && !op.ready && (dp_active || err_stage != 0))
       take = 0;
     if (!take)
       op = ahb_idle();
@@ -934,7 +947,7 @@ module ackee_mdp_tb;
     applied_op = op;
     applied_hready = ahb_hready;
     applied_hwdata = ahb_hwdata;
-    applied_from_queue = take && err_stage != 1;
+    applied_from_queue = take && (err_stage != 1 || op.reset);
     if (applied_from_queue)
       ahb_head++;
   endtask
@@ -991,13 +1004,24 @@ module ackee_mdp_tb;
       fail($sformatf("ahb_hreadyout %b in error stage %0d", ahb_hreadyout, err_stage));
     if (ahb_hresp !== (err_stage != 0))
       fail($sformatf("ahb_hresp %b in error stage %0d", ahb_hresp, err_stage));
-    if (dp_active && !dp_write && !dp_error)
+    if (dp_active && !dp_write && !dp_error && applied_fabric_rst_n)
       check_read_data();
   endtask
 
   task automatic fabric_edge();
     bit taken;
+    bit phase_ended;
+    // a data phase that meets the reset is abandoned
     if (!applied_fabric_rst_n) begin
+      if (dp_active) begin
+        ahb_done++;
+        if (dp_error)
+          count_abandoned_errors++;
+        else if (dp_write)
+          count_abandoned_writes++;
+        else
+          count_abandoned_reads++;
+      end
       ahb_enable_model = 8'h00;
       dp_active = 0;
       dp_error = 0;
@@ -1010,9 +1034,11 @@ module ackee_mdp_tb;
     end
 
     // data phase ends
+    phase_ended = 0;
     if (dp_active && err_stage != 1) begin
       if (dp_write && !dp_error && dp_addr == ADDR_ENABLE)
         ahb_enable_model = applied_hwdata[7:0];
+      phase_ended = !dp_error;
       dp_active = 0;
       ahb_done++;
     end
@@ -1020,6 +1046,8 @@ module ackee_mdp_tb;
 
     // address phase
     taken = applied_op.sel && applied_hready && applied_op.trans[1];
+    if (taken && !applied_op.write && dp_write && dp_addr == applied_op.addr && dp_addr == ADDR_ENABLE && phase_ended)
+      count_read_behind_write++;
     if (taken) begin
       dp_active = 1;
       dp_write = applied_op.write;
@@ -1241,6 +1269,25 @@ module ackee_mdp_tb;
     cycle();
   endtask
 
+  // Random traffic runs up to the reset and through it. The three reads before it go to argument registers of
+  // waiting threads, which are clear before the reset and full at it.
+  task automatic core_reset_in_flight(int length);
+    int t;
+    for (int i = 0; i < 3; i++) begin
+      for (int n = 0; n < CORES; n++) begin
+        t = model.upcoming_thread(n);
+        if (t >= 0)
+          read(n, 0, address(t, 17 - i));
+      end
+      cycle();
+    end
+    core_reset_request = 1;
+    for (int n = 0; n < CORES; n++)
+      disp_credits[n] = 0;
+    idle(length);
+    core_reset_request = 0;
+  endtask
+
   // The only error after the reset is the no-credit beat of the first cycle.
   task automatic check_first_cycle_status(int first_beat_core);
     logic [31:0] data;
@@ -1278,6 +1325,11 @@ module ackee_mdp_tb;
              model.count_grants, model.count_pair_blocked, model.count_pair_masked, model.count_back_to_back,
              model.count_wait_at_pick, model.count_drop_current, model.count_drop_next,
              model.count_header_error, model.count_nocredit);
+    if (model.count_reset_writeback + model.count_reset_read_zeroed != 0)
+      $display("at core resets: reads through %0d, full forced %0d, zeroed %0d, writes %0d, writebacks %0d, waits lost %0d, beats lost %0d, pairs pending %0d",
+               model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
+               model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
+               model.count_reset_beat, model.count_reset_pairs);
     total = error_count + model.error_count;
     if (total == 0)
       $display("BENCH PASS");
@@ -1705,6 +1757,8 @@ module ackee_mdp_tb;
   task automatic test_ahb();
     ahb_op_t op;
     logic [31:0] data;
+    int behind;
+    logic [31:0] values [5] = '{32'h0000_00a5, 32'hffff_ff3c, 32'h0000_0000, 32'h1234_56ff, 32'h0000_0005};
     bring_up(8'h00);
 
     // register map, back to back
@@ -1811,6 +1865,22 @@ module ackee_mdp_tb;
     check_settled_status(8'hff);
     sweep_arguments();
 
+    // read right behind a write to the same register
+    behind = count_read_behind_write;
+    foreach (values[i]) begin
+      ahb_push(ahb_transfer(1, ADDR_ENABLE, values[i]));
+      ahb_push(ahb_transfer(0, ADDR_ENABLE, 32'h0));
+    end
+    ahb_push(ahb_transfer(1, ADDR_STALL, 32'hffff_ffff));
+    ahb_push(ahb_transfer(0, ADDR_STALL, 32'h0));
+    ahb_push(ahb_transfer(1, ADDR_PARAMS, 32'h0));
+    ahb_push(ahb_transfer(0, ADDR_PARAMS, 32'h0));
+    ahb_wait();
+    ahb_read(ADDR_ENABLE, data);
+    if (data !== 32'h05)
+      fail($sformatf("ENABLE reads %h after reads right behind writes", data));
+    expect_more("read of ENABLE right behind a write", behind + 3, count_read_behind_write);
+
     // background mix
     ahb_background = 2;
     ahb_enable_toggles = 1;
@@ -1821,6 +1891,15 @@ module ackee_mdp_tb;
   // core_rst_n alone, in mid-traffic
   task automatic test_core_reset();
     logic [31:0] data;
+    int lengths [8] = '{1, 2, 1, 3, 2, 6, 1, 12};
+    int through;
+    int forced;
+    int zeroed;
+    int writes;
+    int writebacks;
+    int waits;
+    int beats;
+    int pairs;
     bring_up(8'hff);
     ahb_background = 1;
     start_random_traffic(8'hff);
@@ -1842,6 +1921,35 @@ module ackee_mdp_tb;
     pause_requests = 0;
     pause_beats = 0;
     idle(300);
+
+    // resets with reads, writebacks, waits, beats and pairs in flight
+    through = model.count_reset_read_through;
+    forced = model.count_reset_read_full;
+    zeroed = model.count_reset_read_zeroed;
+    writes = model.count_reset_write;
+    writebacks = model.count_reset_writeback;
+    waits = model.count_reset_wait;
+    beats = model.count_reset_beat;
+    pairs = model.count_reset_pairs;
+    foreach (lengths[i]) begin
+      core_reset_in_flight(lengths[i]);
+      idle(40 + below(20));
+    end
+    expect_more("read through a core reset", through, model.count_reset_read_through);
+    expect_more("read at a reset edge R+2 of a clear full bit", forced, model.count_reset_read_full);
+    expect_more("read result replaced at a reset edge", zeroed, model.count_reset_read_zeroed);
+    expect_more("macro write at a reset edge", writes, model.count_reset_write);
+    expect_more("writeback registered before a reset", writebacks, model.count_reset_writeback);
+    expect_more("wait lost at a reset edge", waits, model.count_reset_wait);
+    expect_more("beat lost at a reset edge", beats, model.count_reset_beat);
+    expect_more("pairs pending at a reset", pairs, model.count_reset_pairs);
+    pause_requests = 1;
+    pause_beats = 1;
+    idle(60);
+    ahb_background = 0;
+    ahb_wait();
+    check_settled_status(8'hff);
+    sweep_all();
 
     // again with the enables clear: no credits until firmware sets them
     ahb_background = 0;
@@ -1870,6 +1978,9 @@ module ackee_mdp_tb;
   task automatic test_fabric_reset();
     ahb_op_t op;
     logic [31:0] data;
+    int writes;
+    int reads;
+    int errors;
     bring_up(8'hff);
     ahb_background = 1;
     start_random_traffic(8'hff);
@@ -1887,6 +1998,42 @@ module ackee_mdp_tb;
     ahb_wait();
     if (ahb_last_rdata !== 32'h0f)
       fail($sformatf("ENABLE reads %h after a write in the first cycle after fabric reset", ahb_last_rdata));
+
+    // reset in the data phase of a write, one cycle and three cycles long
+    writes = count_abandoned_writes;
+    reads = count_abandoned_reads;
+    errors = count_abandoned_errors;
+    ahb_write(ADDR_ENABLE, 32'hff);
+    idle(4);
+    ahb_push(ahb_transfer(1, ADDR_ENABLE, 32'h5a));
+    ahb_push(fabric_reset_op());
+    ahb_push(ahb_transfer(0, ADDR_ENABLE, 32'h0));
+    ahb_wait();
+    if (ahb_last_rdata !== 32'h0)
+      fail($sformatf("ENABLE reads %h after a reset in the data phase of a write", ahb_last_rdata));
+    ahb_push(ahb_transfer(1, ADDR_ENABLE, 32'h3c));
+    for (int i = 0; i < 3; i++)
+      ahb_push(fabric_reset_op());
+    ahb_push(ahb_transfer(0, ADDR_ENABLE, 32'h0));
+    ahb_push(ahb_transfer(1, ADDR_ENABLE, 32'h0f));
+    ahb_push(ahb_transfer(0, ADDR_ENABLE, 32'h0));
+    ahb_wait();
+    if (ahb_last_rdata !== 32'h0f)
+      fail($sformatf("ENABLE reads %h after a long reset in the data phase of a write", ahb_last_rdata));
+    expect_more("fabric reset in a write data phase", writes + 1, count_abandoned_writes);
+
+    // reset in a read data phase and in the first cycle of an ERROR response
+    ahb_push(ahb_transfer(0, ADDR_PARAMS, 32'h0));
+    ahb_push(fabric_reset_op());
+    ahb_push(ahb_error_op(1, ADDR_ENABLE));
+    ahb_push(fabric_reset_op());
+    ahb_push(ahb_transfer(1, ADDR_ENABLE, 32'hf0));
+    ahb_push(ahb_transfer(0, ADDR_ENABLE, 32'h0));
+    ahb_wait();
+    if (ahb_last_rdata !== 32'hf0)
+      fail($sformatf("ENABLE reads %h after resets in a read and an ERROR response", ahb_last_rdata));
+    expect_more("fabric reset in a read data phase", reads, count_abandoned_reads);
+    expect_more("fabric reset in an ERROR response", errors, count_abandoned_errors);
 
     idle(300);
     ahb_write(ADDR_ENABLE, 32'hff);
