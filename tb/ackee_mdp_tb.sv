@@ -273,6 +273,14 @@ module ackee_mdp_tb;
   int           probe_beat_cycle [CORES];
   logic [255:0] probe_words      [CORES];
   int           probe_ready      [CORES][2];
+  logic [255:0] sweep_words      [CORES];
+
+  // EXPECTED READ RESULTS, BY REQUEST CYCLE MODULO 8
+  bit          expect_on        [8][CORES][2];
+  bit          expect_not_ready [8][CORES][2];
+  logic [31:0] expect_data      [8][CORES][2];
+  int          expect_planned;
+  int          expect_checked;
 
   // READ LATENCY PROBE
   bit          latency_probe_on;
@@ -440,7 +448,10 @@ module ackee_mdp_tb;
         for (int r = 0; r < 2; r++) begin
           history_rd_valid[c][n][r] = 0;
           history_rd_addr[c][n][r] = 8'h00;
+          expect_on[c][n][r] = 0;
         end
+    expect_planned = 0;
+    expect_checked = 0;
     msg_valid = 1'b0;
     msg_header = 16'h0;
     msg_words = '0;
@@ -508,6 +519,14 @@ module ackee_mdp_tb;
   function automatic void read(int n, int r, logic [7:0] addr);
     req_rd_valid[n][r] = 1;
     req_rd_addr[n][r] = addr;
+  endfunction
+
+  function automatic void read_expect(int n, int r, logic [7:0] addr, bit not_ready, logic [31:0] data);
+    read(n, r, addr);
+    expect_planned++;
+    expect_on[cycle_count % 8][n][r] = 1;
+    expect_not_ready[cycle_count % 8][n][r] = not_ready;
+    expect_data[cycle_count % 8][n][r] = data;
   endfunction
 
   function automatic void writeback(int n, logic [7:0] addr, logic [31:0] data);
@@ -629,6 +648,20 @@ module ackee_mdp_tb;
             probe_ready[n][r] = request_cycle - probe_beat_cycle[n];
         end
       end
+    end
+    if (request_cycle >= 0) begin
+      slot = request_cycle % 8;
+      for (int n = 0; n < CORES; n++)
+        for (int r = 0; r < 2; r++)
+          if (expect_on[slot][n][r]) begin
+            expect_on[slot][n][r] = 0;
+            expect_checked++;
+            if (rd_not_ready[n][r] !== expect_not_ready[slot][n][r]
+                || (!expect_not_ready[slot][n][r] && rd_data[n][r] !== expect_data[slot][n][r]))
+              fail($sformatf("core%0d_rd%0d of %h gives %h, not ready %b, expected %h, not ready %b",
+                             n, r, history_rd_addr[slot][n][r], rd_data[n][r], rd_not_ready[n][r],
+                             expect_data[slot][n][r], expect_not_ready[slot][n][r]));
+          end
     end
     if (latency_probe_on && rd_not_ready[0][0] === 1'b0 && rd_data[0][0] === latency_probe_value) begin
       latency = cycle_count - latency_probe_start;
@@ -1488,6 +1521,72 @@ module ackee_mdp_tb;
     probes_off();
     idle(4);
     sweep_arguments();
+
+    sweep_round_robin();
+    sweep_arguments();
+  endtask
+
+  // one 8-word message to each core in turn, delivered before the return
+  task automatic message_to_every_core();
+    wait_credits(8'hff, 20);
+    for (int n = 0; n < CORES; n++) begin
+      beat(n, 8);
+      sweep_words[n] = req_msg_words;
+      cycle();
+    end
+    idle(8);
+  endtask
+
+  task automatic wait_on_every_core(int t);
+    for (int n = 0; n < CORES; n++)
+      thread_wait(n, t);
+    cycle();
+  endtask
+
+  // Every start pointer and every thread t on every core. Thread t waits with the thread after it, except where
+  // t is last in round-robin order, and the message must go to t.
+  task automatic sweep_round_robin();
+    bit [7:0] waiting;
+    int       later;
+    for (int pointer = 0; pointer < THREADS; pointer++)
+      for (int t = 0; t < THREADS; t++) begin
+        // the thread before the pointer takes a message alone
+        wait_on_every_core((pointer + 7) % THREADS);
+        idle(2);
+        message_to_every_core();
+
+        later = (t + 1) % THREADS;
+        waiting = 8'(1 << t);
+        wait_on_every_core(t);
+        if (later != pointer) begin
+          waiting[later] = 1;
+          wait_on_every_core(later);
+        end
+        idle(2);
+        for (int n = 0; n < CORES; n++)
+          if (model.round_robin[n] != pointer || model.waiting[n] != waiting || model.staged[n] != 0)
+            fail($sformatf("round-robin case not set up on core %0d: pointer %0d, waiting %b, staged %0d, expected %0d, %b",
+                           n, model.round_robin[n], model.waiting[n], model.staged[n], pointer, waiting));
+        message_to_every_core();
+
+        // the message went to t, and the later thread still waits with its arguments clear
+        for (int k = 0; k < 4; k++) begin
+          for (int n = 0; n < CORES; n++) begin
+            read_expect(n, 0, address(t, 10 + 2 * k), 0, sweep_words[n][64 * k +: 32]);
+            read_expect(n, 1, address(t, 11 + 2 * k), 0, sweep_words[n][64 * k + 32 +: 32]);
+          end
+          cycle();
+        end
+        if (waiting != 8'(1 << t)) begin
+          for (int n = 0; n < CORES; n++)
+            read_expect(n, 0, address(later, 10 + n), 1, 32'h0);
+          cycle();
+          message_to_every_core();
+        end
+      end
+    idle(4);
+    if (expect_checked != expect_planned || expect_planned != 64 * 8 * CORES + 56 * CORES)
+      fail($sformatf("round-robin sweep checked %0d of %0d reads", expect_checked, expect_planned));
   endtask
 
   // requests that meet on one thread, row or the write port
