@@ -19,7 +19,7 @@ help:
 # FUNCTION
 
 test:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # CONTINUOUS INTEGRATION
 

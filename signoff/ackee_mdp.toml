@@ -14,6 +14,31 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# Budgets that the specification leaves to the block: the resets come from a
+# register of the cluster's reset controller, and the scan ports in the
+# functional mode keep the shift mode's 40% so that one SDC serves both.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
