@@ -1,9 +1,13 @@
 include = "signoff/ackee_mdp.limits.toml"
 design = "design.json"
 
+# stage = "place" or "cts" judges an earlier database of the flow while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -70,6 +74,17 @@ reason = "htrans[0] only tells SEQ from NONSEQ, and the slave treats both alike"
 what = "unread_input"
 names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register of the base revision has writable bits above bit 7"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack"]
+reason = "core enables and the status request and acknowledge are levels, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.status_hold"]
+to = ["u_ahb.status_q"]
+reason = "the status snapshot is held in the core domain and copied only while the synchronized acknowledge answers the request"
 
 [power]
 workload = "test=workload"
