@@ -107,7 +107,8 @@ PLACED_ODB ?= $(FLOW_BUILD)/place.odb
 
 .PHONY: flow-ci flow-check check-floorplan check-floorplan-cases
 flow-ci: global_place
-	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk flow-check FLOW_CHECK_DB=$(FLOW_BUILD)/global_place.odb
+	FLOW_CHECK_GLOBAL=1 $(MAKE) --no-print-directory -f $(FLOW_PROJECT)/mk/flow.mk flow-check \
+	  FLOW_CHECK_DB=$(FLOW_BUILD)/global_place.odb
 
 flow-check:
 	FLOW_CHECK_DB=$(FLOW_CHECK_DB) FLOW_CHECK_MODE=func $(ORFS) run \

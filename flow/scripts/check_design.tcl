@@ -32,6 +32,15 @@ if {[catch {
   # Sign-off reads the SDC without the flow's free scan enable.
   unset -nocomplain ::env(ACKEE_FLOW_SCAN_EN_FREE)
   read_sdc [file join $project flow constraints $mode.sdc]
+  if {$mode eq "shift"} {
+    # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
+    # gated registers would show as unconstrained although sign-off times them.
+    # Here the flops' SE pins are held at 1 in place of the port, and the port
+    # gets an input delay, so the gates pass the clock.
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [all_registers] -filter "name == SE"]
+    set_input_delay -clock core_clk 0 [get_ports scan_en]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set block [ord::get_db_block]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -121,8 +130,12 @@ if {[catch {
     }
     result supply_pins [expr {![llength $open]}] \
       "[llength $open] supply pins unconnected[expr {[llength $open] ? ": [lrange $open 0 5]" : ""}]"
+    # Before legalization the cells are off their rails, so a globally placed
+    # database is checked for the grid and the fixed instances only.
+    set mode_args {}
+    if {[info exists ::env(FLOW_CHECK_GLOBAL)]} { set mode_args -floorplanning }
     foreach net {VDD VSS} {
-      set error [catch {check_power_grid -net $net -error_file [file join $::env(REPORTS_DIR) power_grid_$net.rpt]} message]
+      set error [catch {check_power_grid -net $net {*}$mode_args -error_file [file join $::env(REPORTS_DIR) power_grid_$net.rpt]} message]
       result power_grid_$net [expr {!$error}] [expr {$error ? $message : "every node reaches the $net pins"}]
     }
   }
