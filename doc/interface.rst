@@ -330,9 +330,9 @@ Work already accepted when ``core_rst_n`` is first sampled low is treated as fol
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags, so credits are issued again while the enable stays set. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready. ``msg_credit`` is low. The dispatcher must drop its credits for the cluster at the same time, and the cores' threads are reset with it, so no thread waits across a core reset (integration rules). A thread that did would read its old a0-a7 as ready, because the reset sets every full bit. The enables and the AHB slave are not affected. The register file contents are kept.
+     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags, so credits are issued again while the enable stays set. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready from the first reset edge on, and so does ``msg_credit``. The dispatcher must drop its credits for the cluster at the same time, and the cores' threads are reset with it, so no thread waits across a core reset (integration rules). A thread that did would read its old a0-a7 as ready, because the reset sets every full bit. The enables and the AHB slave are not affected. The register file contents are kept.
    * - ``fabric_rst_n``
-     - Clears the enables and the AHB slave's state. ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the reset. The core domain keeps its counts, staged messages and picks. With the enables clear, no new message is picked until firmware sets them again, and initial credits are not issued again.
+     - Clears the enables and the AHB slave's state. From the first reset edge on, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core domain keeps its counts, staged messages and picks. With the enables clear, no new message is picked until firmware sets them again, and initial credits are not issued again.
 
 Requests that meet
 ------------------

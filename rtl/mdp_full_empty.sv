@@ -122,17 +122,21 @@ module mdp_full_empty (
   // terms are compared against the looked-up index rather than selected out of
   // full_next, which keeps the picker out of the 64-way select. At a reset edge
   // every bit becomes full.
-  function automatic logic lookup(input logic [2:0] thread, input logic [2:0] register_low);
-    logic [5:0] index;
-    logic       set;
-    logic       clear;
-    index = argument_index(thread, register_low);
-    set = (writeback_set && writeback_index == index) || (pair_grant && pair_base[5:1] == index[5:1]);
-    clear = wait_valid_p1 && wait_thread_p1 == thread;
-    lookup = !rst_n || ((full_q[index] || set) && !clear);
-  endfunction
+  logic [5:0] lookup_index_0;
+  logic       lookup_set_0;
+  logic       lookup_clear_0;
+  logic [5:0] lookup_index_1;
+  logic       lookup_set_1;
+  logic       lookup_clear_1;
 
-  assign lookup_full_0 = lookup(lookup_thread_0, lookup_register_0);
-  assign lookup_full_1 = lookup(lookup_thread_1, lookup_register_1);
+  assign lookup_index_0 = argument_index(lookup_thread_0, lookup_register_0);
+  assign lookup_set_0 = (writeback_set && writeback_index == lookup_index_0) || (pair_grant && pair_base[5:1] == lookup_index_0[5:1]);
+  assign lookup_clear_0 = wait_valid_p1 && wait_thread_p1 == lookup_thread_0;
+  assign lookup_full_0 = !rst_n || ((full_q[lookup_index_0] || lookup_set_0) && !lookup_clear_0);
+
+  assign lookup_index_1 = argument_index(lookup_thread_1, lookup_register_1);
+  assign lookup_set_1 = (writeback_set && writeback_index == lookup_index_1) || (pair_grant && pair_base[5:1] == lookup_index_1[5:1]);
+  assign lookup_clear_1 = wait_valid_p1 && wait_thread_p1 == lookup_thread_1;
+  assign lookup_full_1 = !rst_n || ((full_q[lookup_index_1] || lookup_set_1) && !lookup_clear_1);
 
 endmodule
