@@ -309,7 +309,7 @@ The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` an
 Status snapshots
 ~~~~~~~~~~~~~~~~
 
-The status of all cores is sampled in the core domain at one core edge and carried to the fabric domain by a request and acknowledge handshake, one snapshot at a time and continuously. A ``CORE_STATUS`` read returns the latest complete snapshot, which is at most 14 fabric cycles old, and every field of one snapshot is from the same core edge. The error bits are sticky and are cleared only by a core reset.
+The status of all cores is sampled in the core domain at one core edge and carried to the fabric domain by a request and acknowledge handshake, one snapshot at a time and continuously. A ``CORE_STATUS`` read returns the latest complete snapshot, and every field of one snapshot is from the same core edge. That edge lies at least one fabric period and at most 14 fabric periods before the read's address phase, because the snapshot is copied only after its acknowledge has passed a two-flop synchronizer. The error bits are sticky and are cleared only by a core reset.
 
 Enables
 ~~~~~~~
