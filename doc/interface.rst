@@ -367,4 +367,36 @@ Requests that meet
 Pin order
 ---------
 
-Cores 0 to 3 have their pins on the north edge and cores 4 to 7 on the south edge. Each core's group is centred on its slot and ordered west to east as read port 0, read port 1, writeback and wait. Every other port is on the west edge. The east edge has no pins. The exact order, written by the flow's pin script, is listed in the integration notes.
+Cores 0 to 3 have their pins on the north edge and cores 4 to 7 on the south edge. Each core's group is centred on its pair of register-file copies and runs west to east as shown below. Every other port is on the west edge, and the east edge has no pins. ``flow/pin_order.txt`` lists every pin in order and is read by the pin placement script.
+
+.. list-table:: Order within a core's group, west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+   * - Read port 0
+     - ``rd0_valid``, ``rd0_addr[0:7]``, ``rd0_data[0:31]``, ``rd0_not_ready``
+   * - Read port 1
+     - ``rd1_valid``, ``rd1_addr[0:7]``, ``rd1_data[0:31]``, ``rd1_not_ready``
+   * - Writeback
+     - ``wb_valid``, ``wb_addr[0:7]``, ``wb_data[0:31]``, ``wb_hold``
+   * - Wait
+     - ``wait_valid``, ``wait_thread[0:2]``
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+   * - Scan
+     - ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+   * - AHB-Lite
+     - ``ahb_hsel`` to ``ahb_hresp`` (82 pins)
+   * - Fabric clock
+     - ``fabric_rst_n``, ``fabric_clk``
+   * - Credits
+     - ``msg_credit[0:7]``
+   * - Core clock
+     - ``core_rst_n``, ``core_clk`` (at the middle of the edge)
+   * - Message link
+     - ``msg_valid``, ``msg_header[0:15]``, ``msg_words[0:255]``
