@@ -38,8 +38,9 @@ FLOW_SDC := $(FLOW_PROJECT)/flow/constraints/func.sdc
 .PHONY: FORCE
 FORCE:
 
+# The third argument is the stamp of the stage before, which must exist first.
 define flow_stamp
-$(FLOW_STAMPS)/$(1).hash: FORCE
+$(FLOW_STAMPS)/$(1).hash: FORCE $(3)
 	@mkdir -p $$(@D)
 	@{ cd $(FLOW_PROJECT) && sha256sum $$(sort $(2)) && echo '$(FLOW_SYNTH_DONT_USE)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
@@ -48,14 +49,14 @@ endef
 $(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_CONFIG) $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,synth.tcl scan.tcl)))
 $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash $(FLOW_PROJECT)/flow/pin_order.txt \
-  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl outline.tcl pins.tcl floorplan.tcl pdn.tcl)))
+  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl outline.tcl pins.tcl floorplan.tcl pdn.tcl),$(FLOW_STAMPS)/synth.hash))
 $(eval $(call flow_stamp,global_place,$(FLOW_STAMPS)/floorplan.hash \
-  $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl)))
-$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash))
+  $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl),$(FLOW_STAMPS)/floorplan.hash))
+$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash,$(FLOW_STAMPS)/global_place.hash))
 $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
-  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl)))
-$(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl))
-$(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl))
+  $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
+$(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
+$(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
