@@ -8,6 +8,8 @@ unset -nocomplain ::env(ACKEE_FLOW_SCAN_EN_FREE)
 if {[info exists ::env(FLOW_REPORT_TREE)]} { set ::clock_tree_built 1 }
 read_sdc $::env(PROJECT_DIR)/flow/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires as the clock tree step estimates them.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
