@@ -154,7 +154,7 @@ Clock-domain crossings
      - core, fabric
      - Held data. The fabric side copies it only while request and synchronized acknowledge are both high, and the core side changes it only on a new request, so it is stable whenever it is copied.
 
-The acknowledge flop resets to 1. After a core reset alone the core side therefore waits for a fresh request, and after a fabric reset alone the fabric side waits for the acknowledge to fall before it asks again, so neither reset lets the hold registers change while they are copied. Every crossing path is bounded by one core period with ``set_max_delay`` and has no hold check.
+The core side of the handshake (its request synchronizer, the acknowledge flop and the hold registers) is kept off the core reset, so a core reset alone never moves a handshake in progress. On the fabric side the request resets to 0 and the acknowledge synchronizer resets to 1, so after a fabric reset the request is raised again only once the acknowledge of the earlier request has been seen low. A fabric reset of at least two fabric cycles (an integration rule) outlasts the acknowledge of a request that the reset cut short, so neither reset lets the hold registers change while they are copied. Every crossing path is bounded by one core period with ``set_max_delay`` and has no hold check.
 
 Floorplan
 ---------
