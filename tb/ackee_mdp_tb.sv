@@ -321,6 +321,8 @@ module ackee_mdp_tb;
   real         status_time [HISTORY];
   logic [31:0] status_hist [HISTORY][CORES];
   int          status_count;
+  int          count_status_checked;
+  int          count_status_fresh;     // reads that a too recent snapshot would fail
   real         last_reset_time;
 
   // CLOCKS
@@ -328,6 +330,7 @@ module ackee_mdp_tb;
     core_period = 1.0667;
     void'($value$plusargs("period_ns=%f", core_period));
     core_half_ps = $rtoi(core_period * 500.0 + 0.5);
+    core_period = core_half_ps * 0.002;
     core_clk = 1'b0;
     // Core edges fall on odd picoseconds and fabric edges on even ones, so the two never coincide.
     #1.001;
@@ -495,6 +498,8 @@ module ackee_mdp_tb;
     count_abandoned_errors = 0;
     count_read_behind_write = 0;
     status_count = 0;
+    count_status_checked = 0;
+    count_status_fresh = 0;
     last_reset_time = 0.0;
   endfunction
 
@@ -985,19 +990,42 @@ module ackee_mdp_tb;
       ahb_head++;
   endtask
 
+  function automatic bit status_held(int n, logic [31:0] value, real from, real to);
+    for (int i = 0; i < HISTORY && i < status_count; i++)
+      if (status_time[i] >= from && status_time[i] <= to && status_hist[i][n] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  // A snapshot taken at a core edge holds the state after the edge before, so entry i is what a snapshot at
+  // status_time[i] + core_period returns. That edge must lie 1 to 14 fabric periods before the address phase.
+  // Core and fabric edges are never closer than 1 ps, which the half-picosecond margins rely on.
   function automatic void check_status(int n, logic [31:0] data);
     real oldest;
-    bit found;
+    real newest;
+    bit fresh;
     if (dp_start < last_reset_time + 50.0)
       return;
-    // A snapshot taken at a core edge holds the state after the edge before, hence one core period more.
-    oldest = dp_start - SNAPSHOT_AGE - core_period - 0.01;
-    found = 0;
+    oldest = dp_start - SNAPSHOT_AGE - core_period - 0.0005;
+    newest = dp_start - 2.0 * FABRIC_HALF - core_period + 0.0005;
+    count_status_checked++;
+
+    // reads that a snapshot from the last fabric period would fail
+    fresh = 0;
     for (int i = 0; i < HISTORY && i < status_count; i++)
-      if (status_time[i] >= oldest && status_time[i] <= dp_start && status_hist[i][n] == data)
-        found = 1;
-    if (!found)
-      fail($sformatf("CORE_STATUS %0d read %h, which the core domain did not hold in the last 14 fabric cycles (now %h)",
+      if (status_time[i] > newest && status_time[i] < dp_start - core_period
+          && !status_held(n, status_hist[i][n], oldest, newest))
+        fresh = 1;
+    if (fresh)
+      count_status_fresh++;
+
+    if (status_held(n, data, oldest, newest))
+      return;
+    if (status_held(n, data, newest, dp_start))
+      fail($sformatf("CORE_STATUS %0d read %h, a snapshot taken less than one fabric period before the address phase",
+                     n, data));
+    else
+      fail($sformatf("CORE_STATUS %0d read %h, which the core domain did not hold 1 to 14 fabric cycles before (now %h)",
                      n, data, model.status_word(n)));
   endfunction
 
@@ -1363,6 +1391,9 @@ module ackee_mdp_tb;
                model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                model.count_reset_beat, model.count_reset_pairs);
+    if (count_status_checked != 0)
+      $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
+               count_status_checked, count_status_fresh);
     total = error_count + model.error_count;
     if (total == 0)
       $display("BENCH PASS");
@@ -1857,6 +1888,7 @@ module ackee_mdp_tb;
     ahb_op_t op;
     logic [31:0] data;
     int behind;
+    int fresh;
     logic [31:0] values [5] = '{32'h0000_00a5, 32'hffff_ff3c, 32'h0000_0000, 32'h1234_56ff, 32'h0000_0005};
     bring_up(8'h00);
 
@@ -1979,6 +2011,20 @@ module ackee_mdp_tb;
     if (data !== 32'h05)
       fail($sformatf("ENABLE reads %h after reads right behind writes", data));
     expect_more("read of ENABLE right behind a write", behind + 3, count_read_behind_write);
+
+    // status reads back to back under traffic
+    fresh = count_status_fresh;
+    enable_cores(8'hff);
+    start_random_traffic(8'hff);
+    idle(20);
+    for (int i = 0; i < 120; i++)
+      ahb_push(ahb_transfer(0, ADDR_STATUS + 8'(4 * (i % CORES)), 32'h0));
+    ahb_wait();
+    pause_requests = 1;
+    pause_beats = 1;
+    idle(80);
+    check_settled_status(8'hff);
+    expect_more("status read within a fabric period of a change", fresh + 20, count_status_fresh);
 
     // background mix
     ahb_background = 2;
