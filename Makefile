@@ -11,10 +11,14 @@ include $(wildcard mk/*.mk)
 .PHONY: help test ci early signoff
 
 help:
-	@echo "make test      sign-off groups lock, design and bench (what CI runs first)"
-	@echo "make ci        test, the flow through global placement, early sign-off and the floorplan check"
-	@echo "make model     the two protocol models (outside CI)"
-	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off"
+	@echo "make test           sign-off groups lock, design, bench, coverage and mutants"
+	@echo "make ci             test, the flow through placement, its checks and early sign-off (what CI runs)"
+	@echo "make synth ... final  the implementation flow, stage by stage"
+	@echo "make xcheck         four-state reset simulation of the RTL and a netlist"
+	@echo "make scan-shift     scan shift simulation through every chain"
+	@echo "make check-targets  targets that the sign-off command does not measure"
+	@echo "make model          the two protocol models (outside CI)"
+	@echo "make signoff        every stage to GDS, then the whole sign-off and the project's own checks"
 
 # FUNCTION
 
@@ -27,3 +31,13 @@ ci: test flow-ci early check-floorplan
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	exit $$status
