@@ -86,7 +86,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/cts.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $@
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 

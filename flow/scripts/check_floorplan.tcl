@@ -94,6 +94,36 @@ if {[catch {
   }
   result channel_blockages [expr {![llength $open]}] [expr {[llength $open] ? "no soft blockage in the channel of [join $open {, }]" : "8 pin channels under soft blockages"}]
 
+  # ECO SITES
+  # The strip east of each pair keeps at least half of its sites free.
+  set crowded {}
+  set strip_boxes {}
+  for {set core 0} {$core < 8} {incr core} {
+    lassign [floorplan::pair_span $core] left right
+    set x0 [expr {round(($right + $floorplan::macro_halo + 0.5) * $unit)}]
+    set x1 [expr {$x0 + round($floorplan::eco_strip * $unit)}]
+    lappend strip_boxes [list $core $x0 [expr {round($row_bottom * $unit)}] $x1 [expr {round($row_top * $unit)}]]
+  }
+  set used [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach strip $strip_boxes {
+      lassign $strip core x0 y0 x1 y1
+      set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+      set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+      if {$dx > 0 && $dy > 0} { dict incr used $core [expr {$dx * $dy}] }
+    }
+  }
+  set fills {}
+  foreach strip $strip_boxes {
+    lassign $strip core x0 y0 x1 y1
+    set fill [expr {[dict exists $used $core] ? 100.0 * [dict get $used $core] / (($x1 - $x0) * ($y1 - $y0)) : 0.0}]
+    lappend fills [format %.0f%% $fill]
+    if {$fill > 50.0} { lappend crowded "core $core" }
+  }
+  result eco_sites [expr {![llength $crowded]}] "strips beside the pairs filled $fills[expr {[llength $crowded] ? ", over half: $crowded" : ""}]"
+
   # PIN SIDES AND ORDER
   set die [$block getDieArea]
   set sides [dict create]
