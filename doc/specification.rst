@@ -259,6 +259,14 @@ A sticky bit in the core domain is set by the OR of the 16 ``not_ready`` outputs
 
 The clear is carried as a request level, reset to 0, that the fabric side holds high until the core side's acknowledge returns through a second synchronizer. The core domain clears the sticky bit only on the rising edge of the synchronized request. A toggle would not do, because a fabric reset alone would return the toggle to 0 and the core side would take that change as a clear that no write asked for. A status read just after a clear may still show 1 for a few fabric cycles.
 
+Test plan for the late changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each late change gets its own testbench runs on its patched RTL, besides the base runs.
+
+* ECO 1: a message pair that loses the port three cycles running, with the hold raised in the right cycle; waits and writebacks presented in held cycles, which must be taken once only; a read in a hold cycle of the held writeback's register, which must return not-ready and then the new value when replayed.
+* ECO 2: isolated one-cycle stalls on every read port, each of which must set the bit; a clear in mid-traffic, with a stall in the same cycle winning; a fabric reset alone after one clear and after two, which must leave a recorded stall set; the crossings check of the ECO 2 sign-off.
+
 Protocol models
 ---------------
 
