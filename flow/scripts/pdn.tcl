@@ -8,14 +8,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # MESH PITCH
-# The block's share of the static drop is 2% of 0.7 V, 14 mV, measured from
-# its M9 pins. The macros draw 16 x 3 mW, about 2 W/mm2 over the block; with
-# the logic we take 3 W/mm2, 4.3 uA/um2. An M8 strap of width w between M9
-# straps at pitch p9, collecting a band of pitch p8, drops
+# The block's share of the static drop is 2% of the supply (14 mV at 0.7 V),
+# measured from its M9 pins. The macros draw 16 x 3 mW, about 2 W/mm2 over the
+# block; with the logic we take 3 W/mm2, 4.3 uA/um2. An M8 strap of width w
+# between M9 straps at pitch p9, collecting a band of pitch p8, drops
 # J p8 p9^2 / 8 x Rsq / w, with Rsq 0.4 ohm. At w = 1.6 um, p8 = 17.28 um and
 # p9 = 21.6 um that is 1.1 mV. The M7 straps (0.544 um at 10.8 um) between
 # M8 straps add 1.6 mV, so the rails, the M5 straps and the via stacks keep
-# more than 10 mV.
+# more than 10 mV. The flow's own analysis (slow corner, 0.63 V, default
+# activity, 82 mW) found the drop in the macro row, where M5 has no M6 strap
+# to climb to: 58 mV with M5 at 10.8 um, 25 mV once M5 climbs straight to M8,
+# and 9.5 mV with M5 at 5.4 um as well.
 set mesh_pitch_m8 17.28
 set mesh_pitch_m9 21.6
 
@@ -23,7 +26,7 @@ set mesh_pitch_m9 21.6
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch_m8 -offset [expr {$mesh_pitch_m8 / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 2}]
@@ -48,6 +51,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the via arrays within the deck's via spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
+# In the macro row M5 meets no M6 strap, so it climbs to M8 through stacked vias.
+add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
