@@ -2,31 +2,39 @@
 
 Ackee-MDP is the register-file message delivery port of an RPC core cluster. It holds the register files of eight eight-thread RV32 cores and writes the arguments of incoming RPC messages from the NIC's 272-bit credit-based link straight into the a0-a7 registers of a waiting thread. It is one flat ASAP7 block with 16 two-port 128 x 64 register-file macros, about 50,000 cells, a 937.5 MHz core clock and a 400 MHz AHB-Lite slave.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-**Status: not signed off.** The block has been taken through placement and the clock tree, and its bench, coverage and mutant checks pass, as do gate-level simulation, equivalence, structure and crossing checks on the netlist after the clock tree. Routing, GDS and the full sign-off run are open, and so are both late changes.
+**Status: not signed off.** The block is routed, and the first full sign-off run on it passed 25 checks and failed four: the static IR drop, two DRC rules in the power grid, four scan outputs without a port buffer, and the figure record (signoff-01). Timing closes in both modes at every corner. Every miss stands in `signoff/pending`. Both late changes and the hand-off views are open.
+
+**RTL freeze** is declared at commit a8dd7a9. The runs since then call for changes to the power grid and the scan stitching only.
 
 ## Targets and results
 
-The function figures come from commit 3fec586 and the implementation figures from the flow-04 run at commit c62e3e1. Each row names the run that gave it, and `runs/` holds the records.
+The function figures come from commit 3fec586, and the implementation figures from flow-06 (commit c62e3e1 with the route and final stages) and from the first full sign-off run on it, signoff-01. Each row names the run that gave it, and `runs/` holds the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained message rate | at least 834 per 1,000 cycles | 977 | `signoff --only bench`, workload run |
-| Operand read latency | at most 4 cycles | 4 | `signoff --only bench`, all runs |
-| All eight words readable after a beat | within 9 cycles | 5 | `signoff --only bench`, messages run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage of lines and branches | 90% each | 100%, 100% | `signoff --only coverage` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | WNS 0 (trial mark -53 ps) | +48.8 ps placed, +27.4 ps after the clock tree (placement parasitics) | flow-02, flow-04 |
-| Cells | about 50,000 | 42,111 synthesized, 48,952 after the clock tree and hold repair | flow-04 |
-| Utilization | 46% | 46.0% placed, core 345.0 x 69.1 um | floorplan check on the placed database |
-| SLVT share | at most 28% of cells | 0.4% (180 cells) | flow-04 |
-| Global-route overflow | 0 | 0 (19.9% of resources used) | flow-04 |
-| Hold at FF | 0 | +9.9 ps after the clock tree (placement parasitics) | flow-04 |
-| Port-register clock spread | 53 ps | 11.5 ps between tap means at SS | flow-04 |
-| Gate-level simulation, equivalence with synthesis and RTL, structure, crossings | pass | pass on the netlist after the clock tree | `signoff --only gatesim,equiv,rtl,structure,crossings` on flow-04's database |
-| Static IR drop | at most 2% (the block's share of 3%) | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Sustained message rate | at least 834 per 1,000 cycles | 977 | signoff-01 (bench, workload run) |
+| Operand read latency | at most 4 cycles | 4 | signoff-01 (bench, all runs) |
+| All eight words readable after a beat | within 9 cycles | 5 | signoff-01 (bench, messages run) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-01 |
+| Coverage of lines and branches | 90% each | 100%, 100% | signoff-01 |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +47.3 ps (TT +179.3, FF +250.7) | signoff-01 |
+| Hold, func and shift | 0 | +0.7 ps at FF, +19.2 ps at SS | signoff-01 |
+| Setup, shift | 0 | +766.7 ps at SS | signoff-01 |
+| Port-register clock spread | 5% of the period (53 ps) | 17.7 ps | signoff-01 (clocks) |
+| Cells | about 50,000 | 42,114 synthesized, 49,541 placed | signoff-01 |
+| Utilization | 46% at the floorplan | 46.0% placed, 49.8% after the tree and repair | flow-05, signoff-01 |
+| Outline | 5:1 | core 345.0 x 69.1 um (23,847 um2), die 349.3 x 73.4 um (25,655 um2) | signoff-01 |
+| SLVT share | at most 28% of cells | 0.4% (180 cells after the tree) | flow-04 |
+| Global-route overflow | 0 | 0 (19.7% of resources used) | flow-06 |
+| Router violations, LVS | 0, clean | 0, clean | signoff-01 |
+| Static IR drop | at most 2% (the block's share of 3%) | 4.90% VDD, 5.00% VSS (miss) | signoff-01 |
+| DRC | no marker beyond a stock block's | 17 M6.W.2 and 974 V6.S.1-2-3 markers in the grid (miss) | signoff-01 |
+| Port buffers | every port | scan_out[0] to scan_out[3] have none (miss) | signoff-01 |
+| Power on the workload | | 138.3 mW (macros 114.8 mW, an estimate from the typical-only macro view) | signoff-01 |
+
+Paths through the register-file macro are estimates, because the macro has a typical timing view only.
 
 ## Building and testing
 
@@ -58,6 +66,7 @@ Build results go to `build/`, which can be a link to a cache folder.
 
 ## Open items
 
-- Routing, GDS and the full sign-off run in both modes, with extracted parasitics.
-- The testbench replays five of the six cases that the protocol models produced (see the protocol model notes). A beat sent in the very cycle of its credit pulse is not replayed, because the random dispatcher never sends one.
+- The four sign-off misses in `signoff/pending`. The reworked power grid of flow-06 has not been routed or signed off yet, and the four scan output buffers need an ECO on the routed database or a change to the stitching.
 - Both late changes (writeback hold, stall status) and the hand-off views.
+- The testbench replays five of the six cases that the protocol models produced (see the protocol model notes). A beat sent in the very cycle of its credit pulse is not replayed, because the random dispatcher never sends one.
+- The project's own scan shift, four-state and target checks have run on the placed and clock-tree netlists, not yet on the final one.
