@@ -22,11 +22,11 @@ The function figures come from commit 3fec586, and the implementation figures fr
 | Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +47.3 ps (TT +179.3, FF +250.7) | signoff-01 |
 | Hold, func and shift | 0 | +0.7 ps at FF, +19.2 ps at SS | signoff-01 |
 | Setup, shift | 0 | +766.7 ps at SS | signoff-01 |
-| Port-register clock spread | 5% of the period (53 ps) | 17.7 ps | signoff-01 (clocks) |
+| Port-register clock spread | 5% of the period (53 ps) | 17.7 ps (sign-off), 15.6 ps SS and 8.8 ps FF (own check) | signoff-01 |
 | Cells | about 50,000 | 42,114 synthesized, 49,541 placed | signoff-01 |
-| Utilization | 46% at the floorplan | 46.0% placed, 49.8% after the tree and repair | flow-05, signoff-01 |
+| Utilization | 46% within 3 points | 46.0% placed, 49.1% on the final database (miss) | flow-05, `make check-targets` on signoff-01's database |
 | Outline | 5:1 | core 345.0 x 69.1 um (23,847 um2), die 349.3 x 73.4 um (25,655 um2) | signoff-01 |
-| SLVT share | at most 28% of cells | 0.4% (180 cells after the tree) | flow-04 |
+| SLVT share | at most 28% of cells | 0.3% | `make check-targets` on signoff-01's database |
 | Global-route overflow | 0 | 0 (19.7% of resources used) | flow-06 |
 | Router violations, LVS | 0, clean | 0, clean | signoff-01 |
 | Static IR drop | at most 2% (the block's share of 3%) | 4.90% VDD, 5.00% VSS (miss) | signoff-01 |
@@ -69,4 +69,4 @@ Build results go to `build/`, which can be a link to a cache folder.
 - The four sign-off misses in `signoff/pending`. The reworked power grid of flow-06 has not been routed or signed off yet, and the four scan output buffers need an ECO on the routed database or a change to the stitching.
 - Both late changes (writeback hold, stall status) and the hand-off views.
 - The testbench replays five of the six cases that the protocol models produced (see the protocol model notes). A beat sent in the very cycle of its credit pulse is not replayed, because the random dispatcher never sends one.
-- The project's own scan shift, four-state and target checks have run on the placed and clock-tree netlists, not yet on the final one.
+- On the final database of signoff-01 the project's own checks gave: four-state reset simulation 86 of 86 (RTL and final netlist), scan shift 16 of 16 chains, target check 5 of 6. The miss is the utilization, 49.1% against 46% within 3 points, and it stands in `signoff/pending`.
