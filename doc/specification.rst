@@ -73,7 +73,7 @@ The block is built from one module per unit. A core slice holds everything of on
      - 16
      - Wrapper of one ``fakeregfile_128x64`` macro with its read and write clock gates.
    * - ``mdp_clock_gate``
-     - 40 at depth 3
+     - 56 at depth 3
      - Wrapper of the kit's integrated clock gate. Its test enable is ``scan_en``.
 
 ``STAGING_DEPTH`` sets the messages per core. The plan was three, and two to four were acceptable after trial synthesis. The value chosen and the cell count behind it are in the run records.
