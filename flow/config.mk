@@ -53,6 +53,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # logic spreads over its own slot instead of crowding towards the link input.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2

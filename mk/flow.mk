@@ -52,7 +52,7 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash $(FLOW_PROJECT)/flo
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl outline.tcl pins.tcl floorplan.tcl pdn.tcl),$(FLOW_STAMPS)/synth.hash))
 $(eval $(call flow_stamp,global_place,$(FLOW_STAMPS)/floorplan.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl),$(FLOW_STAMPS)/floorplan.hash))
-$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash,$(FLOW_STAMPS)/global_place.hash))
+$(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash $(FLOW_SCRIPT_DIR)/detail_place.tcl,$(FLOW_STAMPS)/global_place.hash))
 $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))

@@ -18,6 +18,7 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
