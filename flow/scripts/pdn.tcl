@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # more than 10 mV. The flow's own analysis (slow corner, 0.63 V, default
 # activity, 82 mW) found the drop in the macro row, where M5 has no M6 strap
 # to climb to: 58 mV with M5 at 10.8 um, 25 mV once M5 climbs straight to M8,
-# and 9.5 mV with M5 at 5.4 um as well.
+# and 12 mV with M5 at 5.4 um as well and the stacks held to six cuts a side.
 set mesh_pitch_m8 17.28
 set mesh_pitch_m9 21.6
 
@@ -51,8 +51,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the via arrays within the deck's via spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-# In the macro row M5 meets no M6 strap, so it climbs to M8 through stacked vias.
-add_pdn_connect -grid core -layers {M5 M8}
+# In the macro row M5 meets no M6 strap, so it climbs to M8 through stacked
+# vias. Unlimited, their M6 and M7 pads take the full 1.6 um of M8, over M6's
+# 640 nm width limit (M6.W.2), so the arrays are held to six rows and columns,
+# with the cut pitch that keeps V6 cuts 45 nm apart.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 6 -max_columns 6 -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -62,4 +65,4 @@ define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $floorplan::ma
   -halo [lrepeat 4 $floorplan::macro_halo]
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M8}
+add_pdn_connect -grid regfile -layers {M5 M8} -max_rows 6 -max_columns 6 -cut_pitch 0.078
