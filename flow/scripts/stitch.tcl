@@ -215,8 +215,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set port_net [$entry getNet]
   }
   if {$entry eq ""} {
+    # Without a port buffer the chain gets its own, since every switching port
+    # must be driven through a buffer.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$chain]
     $port disconnect
-    $port connect $net
+    $port connect $buffered
+    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm A] connect $net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    lassign [floorplan::core_box] core_x0
+    $buffer setLocation [expr {round(($core_x0 + 1.0) * $unit)}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
   } else {
     $entry disconnect
     $entry connect $net
