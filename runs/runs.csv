@@ -4,3 +4,7 @@ flow-02,detailed_place,48.8,0,-10.6,0,,6499,42952,575db09
 flow-04,cts,27.4,0,9.9,0,,7185,48952,c62e3e1
 flow-06,final,41.9,0,4.3,0,0,7218,49541,da80de2
 signoff-01,final,47.3,0,0.7,0,991,7218,49541,a8dd7a9
+flow-07,global_place,-101.1,-127,-12.2,0,,6462,42617,99280ac
+flow-07,detailed_place,87.3,0,-11.9,0,,6478,42685,99280ac
+flow-07,cts,26.3,0,9.9,0,,7213,49483,99280ac
+flow-07,final,28.7,0,5.3,0,0,7233,49737,99280ac
