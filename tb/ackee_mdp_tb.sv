@@ -323,7 +323,12 @@ module ackee_mdp_tb;
   int          status_count;
   int          count_status_checked;
   int          count_status_fresh;     // reads that a too recent snapshot would fail
-  real         last_reset_time;
+  real         last_fabric_reset_time;
+
+  // CREDIT PULSE CASE
+  int          pulse_case_states;      // edges P to P+D+2 while the case runs, else 0
+  logic [31:0] pulse_case_word [8];
+  bit          pulse_case_seen [8];
 
   // CLOCKS
   initial begin
@@ -500,7 +505,8 @@ module ackee_mdp_tb;
     status_count = 0;
     count_status_checked = 0;
     count_status_fresh = 0;
-    last_reset_time = 0.0;
+    last_fabric_reset_time = 0.0;
+    pulse_case_states = 0;
   endfunction
 
   function automatic void clear_requests();
@@ -688,10 +694,8 @@ module ackee_mdp_tb;
                     applied_wb_valid, applied_wb_addr, applied_wb_data,
                     applied_wait_valid, applied_wait_thread,
                     applied_msg_valid, applied_msg_header, applied_msg_words);
-    if (!applied_rst_n) begin
+    if (!applied_rst_n)
       core_checks_on = 1;
-      last_reset_time = $realtime;
-    end
     index = status_count % HISTORY;
     status_time[index] = $realtime - SKEW;
     for (int n = 0; n < CORES; n++)
@@ -997,6 +1001,12 @@ module ackee_mdp_tb;
     return 0;
   endfunction
 
+  function automatic void note_pulse_case(logic [31:0] data);
+    for (int k = 0; k < pulse_case_states; k++)
+      if (data == pulse_case_word[k])
+        pulse_case_seen[k] = 1;
+  endfunction
+
   // A snapshot taken at a core edge holds the state after the edge before, so entry i is what a snapshot at
   // status_time[i] + core_period returns. That edge must lie 1 to 14 fabric periods before the address phase.
   // Core and fabric edges are never closer than 1 ps, which the half-picosecond margins rely on.
@@ -1004,7 +1014,9 @@ module ackee_mdp_tb;
     real oldest;
     real newest;
     bit fresh;
-    if (dp_start < last_reset_time + 50.0)
+    // The handshake stops while fabric_rst_n is low, so a read soon after a fabric reset may return an older
+    // snapshot and is not judged. A core reset leaves the handshake running.
+    if (dp_start < last_fabric_reset_time + 50.0)
       return;
     oldest = dp_start - SNAPSHOT_AGE - core_period - 0.0005;
     newest = dp_start - 2.0 * FABRIC_HALF - core_period + 0.0005;
@@ -1019,8 +1031,11 @@ module ackee_mdp_tb;
     if (fresh)
       count_status_fresh++;
 
-    if (status_held(n, data, oldest, newest))
+    if (status_held(n, data, oldest, newest)) begin
+      if (n == 0)
+        note_pulse_case(data);
       return;
+    end
     if (status_held(n, data, newest, dp_start))
       fail($sformatf("CORE_STATUS %0d read %h, a snapshot taken less than one fabric period before the address phase",
                      n, data));
@@ -1088,7 +1103,7 @@ module ackee_mdp_tb;
       dp_error = 0;
       err_stage = 0;
       fabric_checks_on = 1;
-      last_reset_time = $realtime;
+      last_fabric_reset_time = $realtime;
       if (applied_from_queue)
         ahb_done++;
       return;
@@ -1796,10 +1811,116 @@ module ackee_mdp_tb;
     sweep_arguments();
   endtask
 
+  // CORE_STATUS 0 after edge P+k of the credit pulse case. A beat of cycle P+j is checked at edge P+j+2.
+  // Thread 0's wait from cycle P+D takes effect at edge P+D+2 together with the error bit, so that a snapshot
+  // that shows one without the other places the error bit at another edge.
+  function automatic logic [31:0] pulse_case_status(int k);
+    int staged;
+    logic [31:0] word;
+    staged = (k < 1) ? 0 : ((k - 1 < depth) ? k - 1 : depth);
+    word = 32'h0;
+    word[2:0] = 3'(((k + 1 < depth) ? k + 1 : depth) - staged);
+    word[6:4] = 3'(staged);
+    word[8] = k >= depth + 2;
+    word[16] = k >= depth + 2;
+    return word;
+  endfunction
+
+  function automatic bit pulse_case_covered();
+    for (int k = 0; k < pulse_case_states; k++)
+      if (!pulse_case_seen[k])
+        return 0;
+    return 1;
+  endfunction
+
+  // Beat in the cycle of a credit pulse. Core 0 is enabled after a core reset with no thread waiting, and a
+  // beat goes out in cycle P of its first credit pulse and in each of the D cycles after it. The beat of
+  // cycle P is accepted on the credit pulsed in that cycle, so the last beat, which the dispatcher sent on a
+  // credit that it held, is the one dropped and flagged.
+  // With enable_held set, the enable of core 0 stays set through the reset instead, and the initial credits
+  // follow the release.
+  task automatic credit_pulse_case(int offset, bit enable_held);
+    logic [31:0]  data;
+    logic [31:0]  expected;
+    logic [255:0] words [5];
+    int           guard;
+    int           nocredit;
+
+    // core reset, then the enable of core 0
+    ahb_write(ADDR_ENABLE, {24'h0, enable_held ? ahb_enable_model | 8'h01 : ahb_enable_model & 8'hfe});
+    idle(offset);
+    core_reset_pulse(1, -1);
+    if (!enable_held) begin
+      idle(4 + offset);
+      ahb_write(ADDR_ENABLE, {24'h0, ahb_enable_model | 8'h01});
+    end
+
+    // CORE_STATUS 0 polled through the case
+    for (int i = 0; i < 24; i++)
+      ahb_push(ahb_transfer(0, ADDR_STATUS, 32'h0));
+    if (disp_credits[0] != 0 || model.waiting[0] != 8'h00)
+      fail("credit pulse case not set up");
+    guard = 0;
+    while (msg_credit[0] !== 1'b1 && guard < 8) begin
+      cycle();
+      guard++;
+    end
+    if (msg_credit[0] !== 1'b1)
+      fail("no initial credit pulse of core 0");
+
+    // beats in cycles P to P+D
+    nocredit = model.count_nocredit;
+    for (int k = 0; k <= depth + 2; k++) begin
+      if (msg_credit[0] !== 1'(k < depth))
+        fail($sformatf("msg_credit[0] %b in cycle P+%0d of the credit pulse case", msg_credit[0], k));
+      if (model.status_word(0) != pulse_case_status(k))
+        fail($sformatf("model CORE_STATUS 0 %h after edge P+%0d of the credit pulse case, expected %h",
+                       model.status_word(0), k, pulse_case_status(k)));
+      if (k == 0)
+        raw_beat(0, 8, 9'h000);
+      else if (k <= depth)
+        beat(0, 8);
+      if (k == depth)
+        thread_wait(0, 0);
+      if (k <= depth)
+        words[k] = req_msg_words;
+      cycle();
+    end
+    if (model.count_nocredit != nocredit + 1)
+      fail($sformatf("%0d beats without credit in the credit pulse case", model.count_nocredit - nocredit));
+    ahb_wait();
+
+    // staged messages go to threads 0 to D-1 in arrival order, and thread D gets none
+    for (int t = 0; t <= depth; t++) begin
+      if (t > 0) begin
+        thread_wait(0, t);
+        cycle();
+        idle(12);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (t < depth) begin
+          read_expect(0, 0, address(t, 10 + 2 * k), 0, words[t][64 * k +: 32]);
+          read_expect(0, 1, address(t, 11 + 2 * k), 0, words[t][64 * k + 32 +: 32]);
+        end else begin
+          read_expect(0, 0, address(t, 10 + 2 * k), 1, 32'h0);
+          read_expect(0, 1, address(t, 11 + 2 * k), 1, 32'h0);
+        end
+        cycle();
+      end
+    end
+    wait_credits(8'h01, 20);
+    idle(40);
+    read_status(0, data);
+    expected = {14'h0, 2'b01, 8'(1 << depth), 8'(depth)};
+    if (data !== expected || data !== model.status_word(0))
+      fail($sformatf("CORE_STATUS 0 %h after the credit pulse case, expected %h", data, expected));
+  endtask
+
   // beat checks, error bits and their status fields
   task automatic test_link_errors();
     int nocredit;
     int header;
+    int repeats;
     logic [31:0] data;
     bring_up(8'h3f);
     nocredit = model.count_nocredit;
@@ -1881,6 +2002,27 @@ module ackee_mdp_tb;
       if (data[17:16] !== 2'b00)
         fail($sformatf("core %0d error bits %b after core reset", n, data[17:16]));
     end
+
+    // Beat in the cycle of a credit pulse. The status snapshot and an ENABLE write both leave from fabric
+    // edges, and with these clock periods no snapshot falls at edge P+5 when the enable is written after the
+    // reset. So the case is repeated, one core cycle later each time and with the enable held through the reset
+    // on every other repeat, until CORE_STATUS 0 reads have shown the state after each edge from P to P+D+2.
+    pulse_case_states = depth + 3;
+    for (int k = 0; k < pulse_case_states; k++) begin
+      pulse_case_word[k] = pulse_case_status(k);
+      pulse_case_seen[k] = 0;
+    end
+    repeats = 0;
+    while (repeats < 96 && !pulse_case_covered()) begin
+      credit_pulse_case(repeats / 2, repeats % 2 == 1);
+      repeats++;
+    end
+    $display("credit pulse case: %0d repeats", repeats);
+    for (int k = 0; k < pulse_case_states; k++)
+      if (!pulse_case_seen[k])
+        fail($sformatf("no CORE_STATUS 0 read showed %h, the state after edge P+%0d of the credit pulse case",
+                       pulse_case_word[k], k));
+    pulse_case_states = 0;
   endtask
 
   // register map, responses, enable pause and resume
