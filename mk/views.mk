@@ -10,6 +10,7 @@ VIEWS_CORNERS ?= slow fast typical
 VIEWS_THREADS ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= openroad
+VIEWS_STA ?= sta
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 views_path = $(abspath $(if $(filter /%,$(1)),$(1),$(VIEWS_PROJECT)/$(1)))
@@ -85,3 +86,40 @@ $(VIEWS_OUT)/ackee_mdp_%.lib $(VIEWS_OUT)/ackee_mdp_%.spef: $(VIEWS_STAMPS)/corn
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_corner.tcl \
 	  > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 	mv $(VIEWS_WORK)/$*/ackee_mdp_$*.lib $(VIEWS_WORK)/$*/ackee_mdp_$*.spef $(VIEWS_OUT)/
+
+# QA OF THE VIEWS
+VIEWS_CHECK = cd $(VIEWS_PROJECT) && $(VIEWS_PYTHON) scripts/check_views.py --database $(VIEWS_DB_FILE) \
+  --config signoff/ackee_mdp.toml --corners "$(VIEWS_CORNERS)" --liberty "$(call views_setting,$(VIEWS_LIBERTY_slow))" \
+  --openroad $(OPENROAD_EXE) --sta $(VIEWS_STA)
+
+check-views: views
+	set -o pipefail; $(VIEWS_CHECK) --views $(VIEWS_OUT) --work $(VIEWS_WORK)/check 2>&1 | tee $(VIEWS_WORK)/check_views.log
+
+# BAD INPUTS
+# Each case spoils one view in a copy of build/views (links but for that file),
+# and passes only when the check fails on the line that the case is about.
+VIEWS_CASES := $(VIEWS_WORK)/cases
+
+define views_case
+	rm -rf $(VIEWS_CASES)/$(1) && mkdir -p $(VIEWS_CASES)/$(1)/views
+	ln -s $(VIEWS_OUT)/* $(VIEWS_CASES)/$(1)/views/
+	cd $(VIEWS_PROJECT) && CASE_DB=$(VIEWS_DB_FILE) CASE_SDC=$(VIEWS_WORK)/func_model.sdc \
+	  CASE_SLOW_LIBERTY="$(call views_setting,$(VIEWS_LIBERTY_slow))" CASE_FAST_LIBERTY="$(call views_setting,$(VIEWS_LIBERTY_fast))" \
+	  OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/views/$(1).sh $(VIEWS_OUT) $(VIEWS_CASES)/$(1)/views > $(VIEWS_CASES)/$(1)/spoil.log 2>&1 \
+	  || { echo "$(1): could not spoil the views (see $(VIEWS_CASES)/$(1)/spoil.log)"; exit 1; }
+	if $(VIEWS_CHECK) --views $(VIEWS_CASES)/$(1)/views --work $(VIEWS_CASES)/$(1)/check > $(VIEWS_CASES)/$(1)/check_views.log 2>&1; then \
+	  echo "$(1): the check passed spoiled views"; exit 1; fi
+	@grep -h -e '^FAIL' -e 'passed, ' $(VIEWS_CASES)/$(1)/check_views.log | sed 's/^/$(1): /'
+	@grep -q '^FAIL  $(2)' $(VIEWS_CASES)/$(1)/check_views.log || { echo "$(1): no FAIL on '$(2)'"; exit 1; }
+endef
+
+check-views-cases: views $(VIEWS_WORK)/func_model.sdc
+	$(call views_case,lef_missing_pin,LEF pins against netlist ports)
+	$(call views_case,lef_size,LEF size)
+	$(call views_case,supply_on_m8,supply pins)
+	$(call views_case,obstruction_m9,LEF obstructions on every metal)
+	$(call views_case,fast_from_slow,fast worst clock-to-output)
+	$(call views_case,several_corners,fast worst clock-to-output)
+	$(call views_case,liberty_no_clock,Liberty typical: clock pins)
+	$(call views_case,sdc_unknown_port,SDC func)
+	$(call views_case,spef_missing,views present)
