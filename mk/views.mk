@@ -101,13 +101,14 @@ check-views: views
 VIEWS_CASES := $(VIEWS_WORK)/cases
 
 define views_case
-	rm -rf $(VIEWS_CASES)/$(1) && mkdir -p $(VIEWS_CASES)/$(1)/views
-	ln -s $(VIEWS_OUT)/* $(VIEWS_CASES)/$(1)/views/
-	cd $(VIEWS_PROJECT) && CASE_DB=$(VIEWS_DB_FILE) CASE_SDC=$(VIEWS_WORK)/func_model.sdc \
+	@echo "views case $(1)"
+	@rm -rf $(VIEWS_CASES)/$(1) && mkdir -p $(VIEWS_CASES)/$(1)/views
+	@ln -s $(VIEWS_OUT)/* $(VIEWS_CASES)/$(1)/views/
+	@cd $(VIEWS_PROJECT) && CASE_DB=$(VIEWS_DB_FILE) CASE_SDC=$(VIEWS_WORK)/func_model.sdc \
 	  CASE_SLOW_LIBERTY="$(call views_setting,$(VIEWS_LIBERTY_slow))" CASE_FAST_LIBERTY="$(call views_setting,$(VIEWS_LIBERTY_fast))" \
 	  OPENROAD_EXE=$(OPENROAD_EXE) tests/cases/views/$(1).sh $(VIEWS_OUT) $(VIEWS_CASES)/$(1)/views > $(VIEWS_CASES)/$(1)/spoil.log 2>&1 \
 	  || { echo "$(1): could not spoil the views (see $(VIEWS_CASES)/$(1)/spoil.log)"; exit 1; }
-	if $(VIEWS_CHECK) --views $(VIEWS_CASES)/$(1)/views --work $(VIEWS_CASES)/$(1)/check > $(VIEWS_CASES)/$(1)/check_views.log 2>&1; then \
+	@if $(VIEWS_CHECK) --views $(VIEWS_CASES)/$(1)/views --work $(VIEWS_CASES)/$(1)/check > $(VIEWS_CASES)/$(1)/check_views.log 2>&1; then \
 	  echo "$(1): the check passed spoiled views"; exit 1; fi
 	@grep -h -e '^FAIL' -e 'passed, ' $(VIEWS_CASES)/$(1)/check_views.log | sed 's/^/$(1): /'
 	@grep -q '^FAIL  $(2)' $(VIEWS_CASES)/$(1)/check_views.log || { echo "$(1): no FAIL on '$(2)'"; exit 1; }
