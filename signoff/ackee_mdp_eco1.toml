@@ -1,0 +1,95 @@
+include = "signoff/ackee_mdp.limits.toml"
+design = "build/eco1/$source/design.json"
+
+# source = "case" judges the unchanged RTL with this change's testbench
+[vars]
+source = "src"
+
+[files]
+synth = "build/eco1/synth.v"
+odb = "build/eco1/final.odb"
+gds = "build/eco1/final.gds"
+
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the writeback hold is a script on the routed base database, which keeps its macros, pins, clock tree and placement and adds or moves at most 300 cells"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Budgets that the specification leaves to the block, as in the base revision
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["model/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the flow after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "the register map defines no read data above bit 17, so these bits read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, and the slave treats both alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register of this revision has writable bits above bit 7"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack"]
+reason = "core enables and the status request and acknowledge are levels, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.status_hold"]
+to = ["u_ahb.status_q"]
+reason = "the status snapshot is held in the core domain and copied only while the synchronized acknowledge answers the request"
+
+# The hold runs of this change, besides the base runs of the design JSON
+[[extra_bench]]
+top = "ackee_mdp_tb"
+files = ["build/eco1/$source/model/mdp_reference.sv", "build/eco1/$source/tb/ackee_mdp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=writeback_hold"]
+
+[power]
+workload = "test=workload"
