@@ -1,5 +1,3 @@
-set corner $::env(VIEWS_CORNER)
-
 # LIBRARIES AND DATABASE
 # Only this corner's Liberty is loaded. With several corners in one session
 # the fast model is given the slow clock-to-output, which hides hold at the top.
@@ -22,6 +20,7 @@ read_sdc $::env(VIEWS_SDC)
 # TIMING MODEL
 # The clock arcs start at the clock port, so the source latency goes to zero.
 set_clock_latency -source 0 [all_clocks]
+set corner $::env(VIEWS_CORNER)
 write_timing_model -library_name ackee_mdp_$corner -cell_name ackee_mdp $::env(VIEWS_MODEL)
 
 report_clock_latency

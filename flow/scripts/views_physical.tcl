@@ -1,7 +1,7 @@
 read_db $::env(VIEWS_DB)
 
 # ABSTRACT
-# Every layer that holds a shape is obstructed over the block's whole extent.
+# Every layer that holds a shape is obstructed over the extent of the block's shapes.
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
 
 # NETLISTS
