@@ -19,6 +19,8 @@ help:
 	@echo "make check-targets  targets that the sign-off command does not measure"
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make signoff        every stage to GDS, then the whole sign-off and the project's own checks"
+	@echo "make views          hand-off views of the final database in build/views"
+	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on)"
 
 # FUNCTION
 
