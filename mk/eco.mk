@@ -5,6 +5,7 @@ ECO_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD := $(ECO_PROJECT)/build
 ECO_SOURCES := rtl model tb design.json
 ECO_JOBS ?= 4
+OPENROAD_EXE ?= openroad
 
 .PHONY: FORCE
 FORCE:
@@ -30,58 +31,99 @@ $(ECO_BUILD)/$(1)/$(2).done: $(ECO_BUILD)/$(1)/$(2).hash
 	touch $$@
 endef
 
-# CELL ESTIMATE
-# The base and the changed copy are mapped to the LVT cells with the hierarchy
-# kept, which holds the noise of ABC's mapping to the changed modules.
+# SYNTHESIS
+# A quick yosys mapping to the LVT cells, apart from the flow. The base and the
+# changed copy are mapped with the hierarchy kept to estimate the cells that a
+# change adds. A flat netlist, linked in OpenROAD, lets the crossings check run
+# before the layout of a change exists.
 ECO_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(addprefix $(ECO_NLDM)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
   SIMPLE_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz SEQ_LVT_SS_nldm_220123.lib)
 eco_files = $(shell cd $(ECO_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
-define eco_count
-	cd $(ECO_PROJECT) && TMPDIR=$(ECO_BUILD)/$(1)/count/tmp ECO_COUNT_LIB=$(ECO_BUILD)/$(1)/count/lib \
-	  ECO_COUNT_FILES="$$(call eco_files,$(2))" ECO_COUNT_OUT=$(ECO_BUILD)/$(1)/count/$(3).stat \
-	  yosys -q -l $(ECO_BUILD)/$(1)/count/$(3).log -c eco/cell_count.tcl > /dev/null
+define eco_yosys
+	mkdir -p $(ECO_BUILD)/$(1)/synthesis/tmp
+	cd $(ECO_PROJECT) && TMPDIR=$(ECO_BUILD)/$(1)/synthesis/tmp ECO_LIB=$(ECO_BUILD)/$(1)/lib \
+	  ECO_FILES="$$(call eco_files,$(2))" $(3) \
+	  yosys -q -l $(ECO_BUILD)/$(1)/synthesis/$(4).log -c eco/synthesis.tcl > /dev/null
 endef
 
 define eco_cells
-	rm -rf $(ECO_BUILD)/$(1)/count
-	mkdir -p $(ECO_BUILD)/$(1)/count/lib $(ECO_BUILD)/$(1)/count/tmp
-	for lib in $(ECO_LIBERTY); do \
-	  zcat -f $$$$lib > $(ECO_BUILD)/$(1)/count/lib/$$$$(basename $$$$lib .gz) || exit 1; \
-	done
-	$(call eco_count,$(1),design.json,base)
-	$(call eco_count,$(1),build/$(1)/src/design.json,$(1))
+	rm -rf $(ECO_BUILD)/$(1)/synthesis
+	$(call eco_yosys,$(1),design.json,ECO_STAT=$(ECO_BUILD)/$(1)/synthesis/base.stat,base)
+	$(call eco_yosys,$(1),build/$(1)/src/design.json,ECO_STAT=$(ECO_BUILD)/$(1)/synthesis/$(1).stat,$(1))
 	@set -- $$$$(for stat in base $(1); do \
-	  awk '/design hierarchy/ {found = 1} found && /ackee_mdp$$$$/ {print $$$$1; exit}' $(ECO_BUILD)/$(1)/count/$$$$stat.stat; \
+	  awk '/design hierarchy/ {found = 1} found && /ackee_mdp$$$$/ {print $$$$1; exit}' $(ECO_BUILD)/$(1)/synthesis/$$$$stat.stat; \
 	done); \
 	test $$$$# -eq 2 || { echo "$(1)-cells: no cell count in the yosys reports"; exit 1; }; \
 	echo "$(1): $$$$1 cells in the base, $$$$2 with the change, $$$$(($$$$2 - $$$$1)) added"
 endef
 
+define eco_netlist
+	rm -rf $(ECO_BUILD)/$(1)/synthesis $(ECO_BUILD)/$(1)/$(2).odb
+	$(call eco_yosys,$(1),build/$(1)/$(2)/design.json,ECO_NETLIST=$(ECO_BUILD)/$(1)/synthesis/$(2).v,$(2))
+	cd $(ECO_PROJECT) && ECO_LIB=$(ECO_BUILD)/$(1)/lib ECO_NETLIST=$(ECO_BUILD)/$(1)/synthesis/$(2).v \
+	  ECO_DB=$(ECO_BUILD)/$(1)/$(2).odb $(OPENROAD_EXE) -no_init -no_splash -exit eco/netlist_db.tcl \
+	  > $(ECO_BUILD)/$(1)/synthesis/$(2)_db.log
+endef
+
 # TARGETS
-# ecoN-case runs the change's own testbench runs on the unchanged RTL, where
-# every one of them must fail.
+# ecoN-case runs the change's own testbench runs where every one of them must
+# fail: on the unchanged RTL, and on the change with each patch of
+# eco/ecoN/cases/ applied (the third argument names them).
 define eco_targets
 $(eval $(call eco_source,$(1),src,eco/$(1)/rtl.patch eco/$(1)/bench.patch,))
 $(eval $(call eco_source,$(1),case,eco/$(1)/bench.patch,$(2)))
+$(foreach case,$(3),$(eval $(call eco_source,$(1),$(case),eco/$(1)/rtl.patch eco/$(1)/bench.patch eco/$(1)/cases/$(case).patch,$(2))))
 
-.PHONY: $(1)-src $(1)-test $(1)-cells $(1)-case
+.PHONY: $(1)-src $(1)-test $(1)-cells $(1)-crossings $(1)-case
 $(1)-src: $(ECO_BUILD)/$(1)/src.done
+
+$(ECO_BUILD)/$(1)/lib.done: $(ECO_LIBERTY)
+	rm -rf $(ECO_BUILD)/$(1)/lib
+	mkdir -p $(ECO_BUILD)/$(1)/lib
+	for lib in $(ECO_LIBERTY); do zcat -f $$$$lib > $(ECO_BUILD)/$(1)/lib/$$$$(basename $$$$lib .gz) || exit 1; done
+	touch $$@
 
 $(1)-test: $(1)-src
 	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/$(1)-test
 
-$(1)-cells: $(1)-src
+$(1)-cells: $(1)-src $(ECO_BUILD)/$(1)/lib.done
 	$(call eco_cells,$(1))
 
-$(1)-case: $(ECO_BUILD)/$(1)/case.done
-	-cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -D source=case -j $(ECO_JOBS) \
-	  --only design,bench --out build/signoff/$(1)-case
-	cd $(ECO_PROJECT) && python3 eco/failed_runs.py build/signoff/$(1)-case/report.json $(2)
+$(1)-crossings: $(1)-src $(ECO_BUILD)/$(1)/lib.done
+	$(call eco_netlist,$(1),src)
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -D database=src -j $(ECO_JOBS) \
+	  --only crossings --out build/signoff/$(1)-crossings
+
+$(1)-case: $(ECO_BUILD)/$(1)/case.done $(foreach case,$(3),$(ECO_BUILD)/$(1)/$(case).done)
+	cd $(ECO_PROJECT) && for source in case $(3); do \
+	  signoff run signoff/ackee_mdp_$(1).toml -D source=$$$$source -j $(ECO_JOBS) \
+	    --only design,bench --out build/signoff/$(1)-$$$$source; \
+	  python3 eco/failed_items.py build/signoff/$(1)-$$$$source/report.json bench $(2) || exit 1; \
+	done
 endef
 
 ECO1_RUNS := "+test=writeback_hold"
+ECO2_RUNS := "+test=stall_status"
 
-$(eval $(call eco_targets,eco1,$(ECO1_RUNS)))
+$(eval $(call eco_targets,eco1,$(ECO1_RUNS),))
+$(eval $(call eco_targets,eco2,$(ECO2_RUNS),toggle_clear))
+
+# CROSSINGS ON A BAD INPUT
+# With the clear acknowledge of the stall status taken into the fabric domain
+# without its synchronizer, the crossings check must fail on the entry that
+# lists it.
+define eco_crossings_case
+$(eval $(call eco_source,$(1),$(2),eco/$(1)/rtl.patch eco/$(1)/bench.patch eco/$(1)/cases/$(2).patch,))
+
+.PHONY: $(1)-crossings-case
+$(1)-crossings-case: $(ECO_BUILD)/$(1)/$(2).done $(ECO_BUILD)/$(1)/lib.done
+	$(call eco_netlist,$(1),$(2))
+	-cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -D source=$(2) -D database=$(2) -j $(ECO_JOBS) \
+	  --only crossings --out build/signoff/$(1)-$(2)
+	cd $(ECO_PROJECT) && python3 eco/failed_items.py build/signoff/$(1)-$(2)/report.json crossings $(3)
+endef
+
+$(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.clear_ack))

@@ -1,13 +1,16 @@
 include = "signoff/ackee_mdp.limits.toml"
 design = "build/eco1/$source/design.json"
 
-# source = "case" judges the unchanged RTL with this change's testbench
+# source = "case" judges the unchanged RTL with this change's testbench (make
+# eco1-case builds it and any other bad input), and database = "src" a quick
+# netlist of the changed RTL that make eco1-crossings links
 [vars]
 source = "src"
+database = "final"
 
 [files]
 synth = "build/eco1/synth.v"
-odb = "build/eco1/final.odb"
+odb = "build/eco1/$database.odb"
 gds = "build/eco1/final.gds"
 
 [frozen]
