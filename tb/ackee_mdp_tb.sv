@@ -1313,6 +1313,30 @@ module ackee_mdp_tb;
       fail($sformatf("credits of cores %b not back", mask));
   endtask
 
+  // PROTOCOL-MODEL CASES ON CORE 0
+  // A case counts cycles from its cycle 0 and needs core 0 idle, with every credit at the dispatcher.
+  function automatic bit core0_idle();
+    return model.staged[0] == 0 && model.assigned[0] == 0 && model.owed[0] == 0 && !model.free_pending[0]
+           && !model.credit[0] && model.waiting[0] == 8'h00 && !model.wait_valid[0] && !model.wb_valid[0]
+           && disp_credits[0] == depth;
+  endfunction
+
+  task automatic settle_core0(string name);
+    int guard;
+    guard = 0;
+    while (!core0_idle() && guard < 60) begin
+      cycle();
+      guard++;
+    end
+    if (!core0_idle())
+      fail($sformatf("%s not set up: core 0 is not idle", name));
+  endtask
+
+  function automatic void expect_credit(string name, int c, bit expected);
+    if (msg_credit[0] !== expected)
+      fail($sformatf("msg_credit[0] %b in cycle %0d of %s, expected %b", msg_credit[0], c, name, expected));
+  endfunction
+
   // Stops the core requests, then holds core_rst_n low while requests of every kind stand at the pins.
   // With first_beat_core at 0 or above, every interface takes a request in the first cycle after release.
   task automatic core_reset_pulse(int length, int first_beat_core);
@@ -1476,8 +1500,26 @@ module ackee_mdp_tb;
     end
 
     idle(16);
+    write_through_case();
     sweep_all();
     measure_read_latency();
+  endtask
+
+  // Read and writeback of x5 of thread 0 in cycle 0. The read of cycle -1 still returns the old value.
+  task automatic write_through_case();
+    logic [31:0] previous;
+    logic [31:0] value;
+    previous = model.regs[0][address(0, 5)];
+    value = random32();
+    if (value == previous)
+      value = ~value;
+    read_expect(0, 0, address(0, 5), 0, previous);
+    cycle();
+    writeback(0, address(0, 5), value);
+    read_expect(0, 0, address(0, 5), 0, value);
+    read_expect(0, 1, address(0, 5), 0, value);
+    cycle();
+    idle(4);
   endtask
 
   // delivery, latency, word counts, back-to-back messages, round-robin picks
@@ -1518,6 +1560,9 @@ module ackee_mdp_tb;
     if (latency > 9)
       fail($sformatf("message latency %0d cycles", latency));
     probes_off();
+    for (int k = 0; k < 4; k++)
+      delivery_reads_case(k);
+    arrival_order_case();
 
     // word counts
     follow_probes(8'hf0);
@@ -1572,6 +1617,59 @@ module ackee_mdp_tb;
     sweep_arguments();
   endtask
 
+  // Argument reads during delivery, one pair at a time. Thread 0 waits and a beat arrives in cycle 0, so pair k
+  // is granted at edge 4+k and its two registers are read in every cycle from 0 to 9.
+  task automatic delivery_reads_case(int k);
+    logic [255:0] words;
+    bit           empty;
+    settle_core0("argument read case");
+    for (int c = 0; c <= 10; c++) begin
+      expect_credit("the argument read case", c, c == 9);
+      if (c == 0) begin
+        thread_wait(0, 0);
+        beat(0, 8);
+        words = req_msg_words;
+      end
+      empty = c < 2 + k;
+      if (c <= 9) begin
+        read_expect(0, 0, address(0, 10 + 2 * k), empty, empty ? 32'h0 : words[64 * k +: 32]);
+        read_expect(0, 1, address(0, 11 + 2 * k), empty, empty ? 32'h0 : words[64 * k + 32 +: 32]);
+      end
+      cycle();
+    end
+    idle(4);
+  endtask
+
+  // Arrival order. Beats A and B arrive in cycles 0 and 1 with no thread waiting, thread 2 waits in cycle 5 and
+  // thread 5 in cycle 6. A is picked for thread 2 at edge 8 and B for thread 5 at edge 9, so their first pairs
+  // are granted at edges 9 and 13 and their credits pulsed in cycles 14 and 18.
+  task automatic arrival_order_case();
+    logic [255:0] first;
+    logic [255:0] second;
+    settle_core0("arrival order case");
+    for (int c = 0; c <= 20; c++) begin
+      expect_credit("the arrival order case", c, c == 14 || c == 18);
+      if (c == 0) begin
+        beat(0, 8);
+        first = req_msg_words;
+      end
+      if (c == 1) begin
+        beat(0, 8);
+        second = req_msg_words;
+      end
+      if (c == 5)
+        thread_wait(0, 2);
+      if (c == 6)
+        thread_wait(0, 5);
+      if (c >= 5)
+        read_expect(0, 0, address(2, 10), c < 7, (c < 7) ? 32'h0 : first[31:0]);
+      if (c >= 6)
+        read_expect(0, 1, address(5, 10), c < 11, (c < 11) ? 32'h0 : second[31:0]);
+      cycle();
+    end
+    idle(4);
+  endtask
+
   // one 8-word message to each core in turn, delivered before the return
   task automatic message_to_every_core();
     wait_credits(8'hff, 20);
@@ -1594,6 +1692,8 @@ module ackee_mdp_tb;
   task automatic sweep_round_robin();
     bit [7:0] waiting;
     int       later;
+    int       planned;
+    planned = expect_planned;
     for (int pointer = 0; pointer < THREADS; pointer++)
       for (int t = 0; t < THREADS; t++) begin
         // the thread before the pointer takes a message alone
@@ -1631,8 +1731,8 @@ module ackee_mdp_tb;
         end
       end
     idle(4);
-    if (expect_checked != expect_planned || expect_planned != 64 * 8 * CORES + 56 * CORES)
-      fail($sformatf("round-robin sweep checked %0d of %0d reads", expect_checked, expect_planned));
+    if (expect_checked != expect_planned || expect_planned - planned != 64 * 8 * CORES + 56 * CORES)
+      fail($sformatf("round-robin sweep checked %0d of %0d reads", expect_checked - planned, expect_planned - planned));
   endtask
 
   // requests that meet on one thread, row or the write port
@@ -1807,8 +1907,140 @@ module ackee_mdp_tb;
 
     probes_off();
     idle(40);
+    new_wait_case();
+    writeback_delivery_case();
+    read_wait_case();
+    next_drop_case();
+    idle(20);
     check_settled_status(8'hff);
     sweep_arguments();
+  endtask
+
+  // New wait while pairs are pending. The wait of cycle 1 takes effect with the pick at edge 3, so thread 0
+  // keeps the message, and the wait of cycle 2 drops it at edge 4, where the writeback of cycle 2 holds the
+  // port. No pair is written, and the credit is pulsed in cycle 6.
+  task automatic new_wait_case();
+    logic [255:0] words;
+    settle_core0("new wait case");
+    for (int c = 0; c <= 15; c++) begin
+      expect_credit("the new wait case", c, c == 6);
+      if (c == 0) begin
+        thread_wait(0, 0);
+        beat(0, 8);
+      end
+      if (c == 1)
+        thread_wait(0, 0);
+      if (c == 2) begin
+        writeback(0, address(0, 5), random32());
+        thread_wait(0, 0);
+      end
+      read_expect(0, 0, address(0, 10 + 2 * (c % 4)), 1, 32'h0);
+      read_expect(0, 1, address(0, 11 + 2 * (c % 4)), 1, 32'h0);
+      cycle();
+    end
+
+    // thread 0 still waits and takes the next message
+    beat(0, 8);
+    words = req_msg_words;
+    cycle();
+    idle(8);
+    for (int k = 0; k < 4; k++) begin
+      read_expect(0, 0, address(0, 10 + 2 * k), 0, words[64 * k +: 32]);
+      read_expect(0, 1, address(0, 11 + 2 * k), 0, words[64 * k + 32 +: 32]);
+      cycle();
+    end
+    idle(4);
+  endtask
+
+  // Writeback to a0 during delivery. The writeback of cycle 1 sets a0 full at edge 3, and the a0/a1 pair
+  // granted at edge 4 writes a1 only.
+  task automatic writeback_delivery_case();
+    logic [255:0] words;
+    logic [31:0]  value;
+    settle_core0("writeback during delivery case");
+    for (int c = 0; c <= 12; c++) begin
+      expect_credit("the writeback during delivery case", c, c == 9);
+      if (c == 0) begin
+        thread_wait(0, 0);
+        beat(0, 8);
+        words = req_msg_words;
+        value = random32();
+        if (value == words[31:0])
+          value = ~value;
+      end
+      if (c == 1)
+        writeback(0, address(0, 10), value);
+      read_expect(0, 0, address(0, 10), c < 1, (c < 1) ? 32'h0 : value);
+      read_expect(0, 1, address(0, 11), c < 2, (c < 2) ? 32'h0 : words[63:32]);
+      cycle();
+    end
+    idle(4);
+  endtask
+
+  // Read and wait of thread 0 in cycle 0, with a0 full. The read of cycle -1 still finds a0 full.
+  task automatic read_wait_case();
+    logic [255:0] words;
+    logic [31:0]  value;
+    settle_core0("read and wait case");
+    value = random32();
+    writeback(0, address(0, 10), value);
+    cycle();
+    idle(3);
+    read_expect(0, 0, address(0, 10), 0, value);
+    cycle();
+    thread_wait(0, 0);
+    read_expect(0, 0, address(0, 10), 1, 32'h0);
+    read_expect(0, 1, address(0, 10), 1, 32'h0);
+    cycle();
+    idle(4);
+
+    // the waiting thread takes a message
+    beat(0, 8);
+    words = req_msg_words;
+    cycle();
+    idle(8);
+    read_expect(0, 0, address(0, 10), 0, words[31:0]);
+    cycle();
+    idle(4);
+  endtask
+
+  // Next message dropped. A is picked for thread 0 at edge 3 and B for thread 1 at edge 4, and the wait of
+  // thread 1 in cycle 3 drops B at edge 5. A completes at edge 7, where B becomes current and C is picked for
+  // thread 1. B completes at edge 8 without a pair and C's pairs are granted at edges 9 to 12. Port 0 reads
+  // a0 of thread 1 in every cycle, and port 1 reads a1, a3, a5 and a7 in turn.
+  task automatic next_drop_case();
+    logic [255:0] words;
+    int           k;
+    bit           empty;
+    if (depth < 3)
+      fail($sformatf("next message case needs three staged messages, STAGING_DEPTH is %0d", depth));
+    settle_core0("next message case");
+    for (int c = 0; c <= 17; c++) begin
+      expect_credit("the next message case", c, c == 9 || c == 10 || c == 14);
+      if (c == 0) begin
+        thread_wait(0, 0);
+        beat(0, 8);
+      end
+      if (c == 1) begin
+        thread_wait(0, 1);
+        beat(0, 8);
+      end
+      if (c == 2) begin
+        beat(0, 8);
+        words = req_msg_words;
+      end
+      if (c == 3)
+        thread_wait(0, 1);
+      if (c >= 1) begin
+        k = c % 4;
+        empty = c < 7;
+        read_expect(0, 0, address(1, 10), empty, empty ? 32'h0 : words[31:0]);
+        empty = c < 7 + k;
+        read_expect(0, 1, address(1, 11 + 2 * k), empty, empty ? 32'h0 : words[64 * k + 32 +: 32]);
+      end
+      cycle();
+    end
+    idle(4);
   endtask
 
   // CORE_STATUS 0 after edge P+k of the credit pulse case. A beat of cycle P+j is checked at edge P+j+2.
@@ -2097,6 +2329,16 @@ module ackee_mdp_tb;
     wait_credits(8'h01, 20);
     idle(2);
     ahb_read(ADDR_ENABLE, data);
+
+    // enable of core 0 cleared and set again after its initial credits: no credit is pulsed
+    settle_core0("enable case");
+    ahb_write(ADDR_ENABLE, 32'h00);
+    idle(8);
+    ahb_write(ADDR_ENABLE, 32'h01);
+    idle(40);
+    if (disp_credits[0] != depth)
+      fail($sformatf("%0d credits of core 0 pulsed after its enable was cleared and set again",
+                     disp_credits[0] - depth));
     enable_cores(8'h05);
 
     // enable cleared with a current, a next and a staged message
@@ -2258,6 +2500,53 @@ module ackee_mdp_tb;
     pause_requests = 1;
     pause_beats = 1;
     idle(80);
+    check_settled_status(8'hff);
+    credits_out_reset_case();
+  endtask
+
+  // Core reset with credits out. core_rst_n is low for one cycle with the enables set and the dispatcher drops
+  // its credits. Exactly STAGING_DEPTH credits of core 0 follow in consecutive cycles, and each is used by a
+  // beat in the cycle after its pulse, none of which may be dropped.
+  task automatic credits_out_reset_case();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          first;
+    int          pulses;
+    int          nocredit;
+    if (!model.initial_done[0] || ahb_enable_model[0] !== 1'b1)
+      fail("core reset case not set up: the initial credits of core 0 are not out");
+    nocredit = model.count_nocredit;
+    core_reset_pulse(1, -1);
+    first = -1;
+    pulses = 0;
+    for (int c = 0; c < 30; c++) begin
+      if (msg_credit[0] === 1'b1) begin
+        if (first < 0)
+          first = c;
+        else if (c != first + pulses)
+          fail($sformatf("credit pulses of core 0 after a core reset in cycles %0d and %0d", first, c));
+        pulses++;
+      end
+      if (first >= 0 && c > first && c <= first + depth)
+        beat(0, 8);
+      cycle();
+    end
+    if (pulses != depth)
+      fail($sformatf("%0d credits of core 0 pulsed after a core reset, STAGING_DEPTH is %0d", pulses, depth));
+    if (model.count_nocredit != nocredit)
+      fail($sformatf("%0d beats dropped for no credit after a core reset", model.count_nocredit - nocredit));
+    idle(20);
+    read_status(0, data);
+    expected = {25'h0, 3'(depth), 4'h0};
+    if (data !== expected)
+      fail($sformatf("CORE_STATUS 0 %h after the beats on the credits of a core reset, expected %h", data, expected));
+
+    // the staged messages go to the threads in turn
+    for (int t = 0; t < depth; t++) begin
+      thread_wait(0, t);
+      cycle();
+    end
+    idle(40);
     check_settled_status(8'hff);
   endtask
 
