@@ -325,10 +325,10 @@ module ackee_mdp_tb;
   int          count_status_fresh;     // reads that a too recent snapshot would fail
   real         last_fabric_reset_time;
 
-  // CREDIT PULSE CASE
-  int          pulse_case_states;      // edges P to P+D+2 while the case runs, else 0
-  logic [31:0] pulse_case_word [8];
-  bit          pulse_case_seen [8];
+  // CORE_STATUS 0 WORDS THAT A CASE MUST SHOW
+  int          watch_count;            // words watched while a case runs, else 0
+  logic [31:0] watch_word [8];
+  bit          watch_seen [8];
 
   // CLOCKS
   initial begin
@@ -506,7 +506,7 @@ module ackee_mdp_tb;
     count_status_checked = 0;
     count_status_fresh = 0;
     last_fabric_reset_time = 0.0;
-    pulse_case_states = 0;
+    watch_count = 0;
   endfunction
 
   function automatic void clear_requests();
@@ -1001,10 +1001,10 @@ module ackee_mdp_tb;
     return 0;
   endfunction
 
-  function automatic void note_pulse_case(logic [31:0] data);
-    for (int k = 0; k < pulse_case_states; k++)
-      if (data == pulse_case_word[k])
-        pulse_case_seen[k] = 1;
+  function automatic void note_watched(logic [31:0] data);
+    for (int k = 0; k < watch_count; k++)
+      if (data == watch_word[k])
+        watch_seen[k] = 1;
   endfunction
 
   // A snapshot taken at a core edge holds the state after the edge before, so entry i is what a snapshot at
@@ -1033,7 +1033,7 @@ module ackee_mdp_tb;
 
     if (status_held(n, data, oldest, newest)) begin
       if (n == 0)
-        note_pulse_case(data);
+        note_watched(data);
       return;
     end
     if (status_held(n, data, newest, dp_start))
@@ -2058,9 +2058,9 @@ module ackee_mdp_tb;
     return word;
   endfunction
 
-  function automatic bit pulse_case_covered();
-    for (int k = 0; k < pulse_case_states; k++)
-      if (!pulse_case_seen[k])
+  function automatic bit watch_covered();
+    for (int k = 0; k < watch_count; k++)
+      if (!watch_seen[k])
         return 0;
     return 1;
   endfunction
@@ -2239,22 +2239,88 @@ module ackee_mdp_tb;
     // edges, and with these clock periods no snapshot falls at edge P+5 when the enable is written after the
     // reset. So the case is repeated, one core cycle later each time and with the enable held through the reset
     // on every other repeat, until CORE_STATUS 0 reads have shown the state after each edge from P to P+D+2.
-    pulse_case_states = depth + 3;
-    for (int k = 0; k < pulse_case_states; k++) begin
-      pulse_case_word[k] = pulse_case_status(k);
-      pulse_case_seen[k] = 0;
+    watch_count = depth + 3;
+    for (int k = 0; k < watch_count; k++) begin
+      watch_word[k] = pulse_case_status(k);
+      watch_seen[k] = 0;
     end
     repeats = 0;
-    while (repeats < 96 && !pulse_case_covered()) begin
+    while (repeats < 96 && !watch_covered()) begin
       credit_pulse_case(repeats / 2, repeats % 2 == 1);
       repeats++;
     end
     $display("credit pulse case: %0d repeats", repeats);
-    for (int k = 0; k < pulse_case_states; k++)
-      if (!pulse_case_seen[k])
+    for (int k = 0; k < watch_count; k++)
+      if (!watch_seen[k])
         fail($sformatf("no CORE_STATUS 0 read showed %h, the state after edge P+%0d of the credit pulse case",
-                       pulse_case_word[k], k));
-    pulse_case_states = 0;
+                       watch_word[k], k));
+    watch_count = 0;
+
+    // Occupancy after a free, repeated in the same way until CORE_STATUS 0 reads have shown the states after
+    // edges 7 and 8.
+    watch_count = 2;
+    for (int k = 0; k < watch_count; k++) begin
+      watch_word[k] = occupancy_case_status(7 + k);
+      watch_seen[k] = 0;
+    end
+    repeats = 0;
+    while (repeats < 64 && !watch_covered()) begin
+      occupancy_case(repeats % 20);
+      repeats++;
+    end
+    $display("occupancy case: %0d repeats", repeats);
+    for (int k = 0; k < watch_count; k++)
+      if (!watch_seen[k])
+        fail($sformatf("no CORE_STATUS 0 read showed %h, the state after edge %0d of the occupancy case",
+                       watch_word[k], 7 + k));
+    watch_count = 0;
+    idle(40);
+    check_settled_status(8'hff);
+  endtask
+
+  // CORE_STATUS 0 after edge k of the occupancy case. Threads 1 and 2 start to wait at edges 7 and 8 only to
+  // set those two states apart from the states around them.
+  function automatic logic [31:0] occupancy_case_status(int k);
+    logic [31:0] word;
+    word = 32'h0;
+    word[2:0] = 3'((k >= 2 && k < 9) ? depth - 1 : depth);
+    word[6:4] = 3'(k >= 2 && k <= 7);
+    word[15:8] = (k == 2) ? 8'h01 : (k == 7) ? 8'h02 : (k >= 8) ? 8'h06 : 8'h00;
+    return word;
+  endfunction
+
+  // Occupancy after a free. Thread 0 waits and a beat arrives in cycle 0, and the pairs are granted at edges
+  // 4 to 7, each shown by a read that is not ready one cycle earlier. The entry is freed at edge 7, the
+  // occupancy falls with the rise of the owed count at edge 8, and the credit is pulsed in cycle 9.
+  task automatic occupancy_case(int offset);
+    logic [255:0] words;
+    core_reset_pulse(1, -1);
+    wait_credits(8'h01, 20);
+    settle_core0("occupancy case");
+    idle(offset);
+    for (int i = 0; i < 24; i++)
+      ahb_push(ahb_transfer(0, ADDR_STATUS, 32'h0));
+    for (int c = 0; c <= 12; c++) begin
+      expect_credit("the occupancy case", c, c == 9);
+      if (model.status_word(0) != occupancy_case_status(c))
+        fail($sformatf("model CORE_STATUS 0 %h after edge %0d of the occupancy case, expected %h",
+                       model.status_word(0), c, occupancy_case_status(c)));
+      if (c == 0) begin
+        thread_wait(0, 0);
+        beat(0, 8);
+        words = req_msg_words;
+      end
+      if (c == 5)
+        thread_wait(0, 1);
+      if (c == 6)
+        thread_wait(0, 2);
+      if (c >= 1 && c <= 4)
+        read_expect(0, 0, address(0, 8 + 2 * c), 1, 32'h0);
+      if (c >= 2 && c <= 5)
+        read_expect(0, 1, address(0, 6 + 2 * c), 0, words[64 * (c - 2) +: 32]);
+      cycle();
+    end
+    ahb_wait();
   endtask
 
   // register map, responses, enable pause and resume
