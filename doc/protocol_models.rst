@@ -278,6 +278,51 @@ Each counterexample and seeded fault gives a case that can be replayed at the pi
 10. Enable cleared and set again (messages fault 5). After the initial credits of core 0 have been pulsed, clear and set its enable. No further credit is pulsed.
 11. Core reset with credits out (messages faults 9 and 10). After the initial credits of core 0 have been pulsed, assert ``core_rst_n`` for one cycle with the enable set and have the dispatcher drop its credits. Exactly ``STAGING_DEPTH`` credits are pulsed again after the reset, and no beat sent on them is dropped.
 
+The testbench replays every case on core 0 with ``STAGING_DEPTH`` 3, as read from ``PARAMS``. Each case starts with core 0 idle and every credit at the dispatcher. Read results are checked against fixed values given by the case, and ``msg_credit[0]`` is checked in every cycle that the table names. The reference model is also compared with every read result and with ``msg_credit`` in every cycle, as in the rest of the bench.
+
+A ``CORE_STATUS`` read returns a snapshot taken at an edge that the bench cannot choose, so cases 1 and 2 are repeated, with the start of the case moved in steps of one core cycle, until the reads have shown every state that the case names. Every read is also judged against the states that the reference model held 1 to 14 fabric periods before it. For case 2 we take "a snapshot sampled at edge 7" to mean the state just after edge 7, which the snapshot register loads at edge 8.
+
+.. list-table:: Testbench runs that replay the cases
+   :header-rows: 1
+   :widths: 6 16 78
+
+   * - Case
+     - Run
+     - What the run checks
+   * - 1
+     - ``+test=link_errors``
+     - ``msg_credit[0]`` is high in cycles *P* to *P+D-1* and low in cycles *P+D* to *P+D+2*. The reference model's status after each edge from *P* to *P+D+2* is the expected one, and ``CORE_STATUS`` 0 reads show each of these states, so the no-credit bit is set at edge *P+D+2* and not before. The first *D* messages reach threads 0 to *D-1* in arrival order, and every argument read of thread *D* is not ready. The case took 23 repeats.
+   * - 2
+     - ``+test=link_errors``
+     - Reads of a0, a2, a4 and a6 are not ready in cycles 1 to 4 and return their words from cycles 2 to 5, so the pairs are granted at edges 4 to 7. ``msg_credit[0]`` is high in cycle 9 only, of cycles 0 to 12. The reference model's status after each of edges 0 to 12 is the expected one. Threads 1 and 2 wait from edges 7 and 8 so that the states after those edges differ from every other state of the case. ``CORE_STATUS`` 0 reads show occupancy 1 after edge 7 and occupancy 0 after edge 8. The case took 38 repeats.
+   * - 3
+     - ``+test=collisions``
+     - All of a0 to a7 of thread 0 are read, two a cycle in turn, and are not ready from cycle 0 to 15. ``msg_credit[0]`` is high in cycle 6 only, of cycles 0 to 15. A later message then reaches thread 0, which is still waiting.
+   * - 4
+     - ``+test=collisions``
+     - a0 is not ready in cycle 0 and returns the writeback data from cycle 1 to 12. a1 is not ready in cycles 0 and 1 and returns word 1 from cycle 2 to 12. ``msg_credit[0]`` is high in cycle 9 only, of cycles 0 to 12.
+   * - 5
+     - ``+test=messages``
+     - The case is run once for each pair. Both registers of pair *k* are read in every cycle from 0 to 9. They are not ready up to cycle *k+1* and return their words from cycle *k+2* on. ``msg_credit[0]`` is high in cycle 9 only, of cycles 0 to 10.
+   * - 6
+     - ``+test=collisions``
+     - a0 of thread 0 is written back first. It reads ready with that value in cycle -1 and not ready on both ports in cycle 0, the cycle of the wait. The same requests on core 5, checked only against the reference model, were already in the run.
+   * - 7
+     - ``+test=reads``
+     - x5 of thread 0 returns its old value for a read in cycle -1 and the new value on both ports for a read in cycle 0, the cycle of the writeback. The run already made reads and writebacks of one register in one cycle on other registers, checked against the reference model.
+   * - 8
+     - ``+test=collisions``
+     - a0 of thread 1 is read in every cycle from 1 to 17. It is not ready up to cycle 6 and returns C's word 0 from cycle 7. a1, a3, a5 and a7 are read in turn and are not ready before cycle 7, 8, 9 and 10 respectively, then return C's words. ``msg_credit[0]`` is high in cycles 9, 10 and 14 only, of cycles 0 to 17.
+   * - 9
+     - ``+test=messages``
+     - a0 of thread 2 is not ready in cycles 5 and 6 and returns A's word 0 from cycle 7 to 20. a0 of thread 5 is not ready in cycles 6 to 10 and returns B's word 0 from cycle 11 to 20. ``msg_credit[0]`` is high in cycles 14 and 18 only, of cycles 0 to 20.
+   * - 10
+     - ``+test=ahb``
+     - The enable of core 0 is cleared and set again, and no credit of core 0 is pulsed from the clear to 40 cycles after the second write. The run also clears and sets the enable of core 2 with messages in flight.
+   * - 11
+     - ``+test=core_reset``
+     - ``core_rst_n`` is low for one cycle with every enable set. Within 30 cycles, exactly *D* credits of core 0 are pulsed, in consecutive cycles. A beat is sent in the cycle after each pulse, the reference model drops none of them, and ``CORE_STATUS`` 0 then reads occupancy *D* with no outstanding credit and no error bit.
+
 Decisions
 ---------
 
