@@ -270,7 +270,7 @@ Each late change gets its own testbench runs on its patched RTL, besides the bas
 Protocol models
 ---------------
 
-The message protocol and the write and read pipeline were model-checked with two small Murphi models before the testbench ran, at one core, two threads and a depth of two. Neither found a fault in the rules as specified. Working through them settled four points that the interface note now states: the occupancy falls one edge after a free, together with the owed count's rise; a next message that was dropped before it became current completes one edge after it becomes current, and the port idles for that edge; the cores' threads are reset with ``core_rst_n``, because a thread left waiting across a core reset would read its old arguments as ready; and a beat sent in the cycle of a credit pulse is accepted, although the dispatcher must not rely on it. Their sizes, properties, cases and what they leave out are in the protocol model notes. The README lists which of those cases the testbench replays.
+The message protocol and the write and read pipeline were model-checked with two small Murphi models before the testbench ran, at one core, two threads and a depth of two. Neither found a fault in the rules as specified. Working through them settled four points that the interface note now states: the occupancy falls one edge after a free, together with the owed count's rise; a next message that was dropped before it became current completes one edge after it becomes current, and the port idles for that edge; the cores' threads are reset with ``core_rst_n``, because a thread left waiting across a core reset would read its old arguments as ready; and a beat sent in the cycle of a credit pulse is accepted, although the dispatcher must not rely on it. Their sizes, properties, cases and what they leave out are in the protocol model notes. The testbench replays all eleven cases on core 0, and the protocol model notes name the run that replays each.
 
 Verification
 ------------

@@ -68,5 +68,4 @@ Build results go to `build/`, which can be a link to a cache folder.
 
 - The four sign-off misses and the utilization miss in `signoff/pending`. flow-07 routed the reworked grid cleanly (+28.7 ps setup, +5.3 ps hold, the flow's own drop estimate 2.0%), but was not signed off. The later fixes to the grid's via stacks and to the stitching (an output buffer on every scan output) have not been routed or signed off.
 - Both late changes (writeback hold, stall status) and the hand-off views.
-- The testbench replays five of the six cases that the protocol models produced (see the protocol model notes). A beat sent in the very cycle of its credit pulse is not replayed, because the random dispatcher never sends one.
 - On the final database of signoff-01 the project's own checks gave: four-state reset simulation 86 of 86 (RTL and final netlist), scan shift 16 of 16 chains, target check 5 of 6. The miss is the utilization, 49.1% against 46% within 3 points, and it stands in `signoff/pending`.
