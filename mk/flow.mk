@@ -57,6 +57,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
+$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/final.hash $(FLOW_SCRIPT_DIR)/fix.tcl,$(FLOW_STAMPS)/final.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
@@ -90,7 +91,20 @@ $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
 	cp $(FLOW_RESULTS)/6_final.odb $@
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
-.PHONY: synth floorplan global_place place cts route final
+# LAST VIOLATIONS
+# fix.tcl repairs the routed database and writes the fill database of the fix
+# variant, from which the flow makes the final report and the GDS.
+FLOW_FIX_RESULTS := $(FLOW_BUILD)/results/asap7/ackee_mdp/fix
+
+$(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/final.odb
+	rm -rf $(FLOW_FIX_RESULTS)
+	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
+	cp $(FLOW_FIX_RESULTS)/6_final.odb $@
+	cp $(FLOW_FIX_RESULTS)/6_final.gds $(FLOW_BUILD)/fix.gds
+
+.PHONY: synth floorplan global_place place cts route final fix
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
@@ -98,6 +112,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
+fix: $(FLOW_BUILD)/fix.odb
 
 # CI: THROUGH GLOBAL PLACEMENT
 # flow-check fails on a constraint that matches nothing (an STA-0xxx "not found"
@@ -159,3 +174,15 @@ flow-picture-%: FORCE
 	cd $(FLOW_PROJECT) && FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb FLOW_PICTURE_BOXES=$(FLOW_BUILD)/$*.boxes \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/scripts/picture.tcl > /dev/null
 	klayout -zz -r $(FLOW_SCRIPT_DIR)/picture.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd image=$(FLOW_BUILD)/$*.png
+
+# CONGESTION MAP
+# make flow-congestion-cts writes build/flow/cts_congestion.png: the routing
+# usage of each GCell after a fresh global route, with the macros outlined.
+# The route takes four threads, so that it can run beside a flow run.
+flow-congestion-%: FORCE
+	rm -f $(FLOW_BUILD)/$*_congestion.txt $(FLOW_BUILD)/$*_congestion.png
+	FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb FLOW_CONGESTION_MAP=$(FLOW_BUILD)/$*_congestion.txt \
+	  $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/congestion_map.tcl RUN_LOG_NAME_STEM=$*_congestion > /dev/null \
+	  || { tail -3 $(FLOW_LOGS)/$*_congestion.log; exit 1; }
+	klayout -zz -r $(FLOW_SCRIPT_DIR)/congestion_map.py -rd dump=$(FLOW_BUILD)/$*_congestion.txt \
+	  -rd image=$(FLOW_BUILD)/$*_congestion.png
