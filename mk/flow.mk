@@ -57,7 +57,6 @@ $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
-$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/final.hash $(FLOW_SCRIPT_DIR)/fix.tcl,$(FLOW_STAMPS)/final.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
@@ -91,20 +90,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
 	cp $(FLOW_RESULTS)/6_final.odb $@
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
-# LAST VIOLATIONS
-# fix.tcl repairs the routed database and writes the fill database of the fix
-# variant, from which the flow makes the final report and the GDS.
-FLOW_FIX_RESULTS := $(FLOW_BUILD)/results/asap7/ackee_mdp/fix
-
-$(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/final.odb
-	rm -rf $(FLOW_FIX_RESULTS)
-	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
-	cp $(FLOW_FIX_RESULTS)/6_final.odb $@
-	cp $(FLOW_FIX_RESULTS)/6_final.gds $(FLOW_BUILD)/fix.gds
-
-.PHONY: synth floorplan global_place place cts route final fix
+.PHONY: synth floorplan global_place place cts route final
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
@@ -112,7 +98,6 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
-fix: $(FLOW_BUILD)/fix.odb
 
 # CI: THROUGH GLOBAL PLACEMENT
 # flow-check fails on a constraint that matches nothing (an STA-0xxx "not found"
