@@ -78,6 +78,8 @@ for column, row, values in gcells:
             ratios.append(float("inf"))
     scores[(column, row)] = max(ratios) if ratios else None
 
+if sum(demand_total) == 0:
+    fail("no wire demand on any layer, so no net was routed")
 drawn = [score for score in scores.values() if score is not None]
 if not drawn:
     fail("no GCell has a free track")

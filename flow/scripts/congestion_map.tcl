@@ -1,16 +1,27 @@
 # CONGESTION MAP, PART 1
-# Writes the capacity, usage and blocked tracks of every GCell on M2 to M7 for
-# congestion_map.py. Capacities and usages are in tracks.
+# Writes the capacity, usage and blocked tracks of every GCell on M2 to M7, in
+# tracks, for congestion_map.py. The database is changed in memory only.
 # Liberty is read so that the router can tell the leaf clock nets, which take the
 # signal layers, from the upper nets of the tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_CHECK_DB)
+set block [ord::get_db_block]
+
+# DETAILED WIRES
+# The router leaves a net that has wires as it is and blocks the tracks under
+# them, so on a routed database the wires are removed and every net is routed
+# afresh.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
+
+# GLOBAL ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose
 
-set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
   puts stderr "congestion_map: global route left no GCell grid in [file tail $::env(FLOW_CHECK_DB)]"
@@ -53,8 +64,7 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
 # BLOCKED TRACKS
 # The GCell grid counts blocked tracks (obstructions, supply wires and the layer
 # adjustment) as usage. A second route with every signal net marked special
-# routes nothing, so its usage is the blocked tracks alone. The database is
-# never written back.
+# routes nothing, so its usage is the blocked tracks alone.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} { $net setSpecial }
 }
