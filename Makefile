@@ -36,10 +36,10 @@ early: place
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: final
+signoff: fix
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_BUILD)/fix.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/fix.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FLOW_BUILD)/fix.odb || status=1; \
 	exit $$status

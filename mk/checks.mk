@@ -34,7 +34,7 @@ xcheck: $(CHECKS_CELLS)
 # SCAN SHIFT
 # The latest stitched database of the flow, unless SCAN_DB or SCAN_NETLIST is given.
 SCAN_OUT := $(CHECKS_BUILD)/scan
-SCAN_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PROJECT)/build/flow/,final.odb route.odb cts.odb place.odb global_place.odb)))
+SCAN_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PROJECT)/build/flow/,fix.odb final.odb route.odb cts.odb place.odb global_place.odb)))
 SCAN_NETLIST ?=
 
 .PHONY: scan-shift
@@ -50,7 +50,7 @@ else
 endif
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
-CHECK_DB ?= $(CHECKS_PROJECT)/build/flow/final.odb
+CHECK_DB ?= $(CHECKS_PROJECT)/build/flow/fix.odb
 CHECK_SDC ?= $(CHECKS_PROJECT)/flow/constraints/func.sdc
 CHECK_OUT ?= $(CHECKS_BUILD)/targets
 

@@ -57,6 +57,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
+$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/final.hash $(FLOW_SCRIPT_DIR)/fix.tcl,$(FLOW_STAMPS)/final.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
@@ -90,7 +91,24 @@ $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
 	cp $(FLOW_RESULTS)/6_final.odb $@
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 
-.PHONY: synth floorplan global_place place cts route final
+# LAST VIOLATIONS
+# fix.tcl repairs the routed database with the sign-off extraction's
+# parasitics of it, and writes the fill database of the fix variant, from
+# which the flow makes the final report and the GDS.
+FLOW_FIX_RESULTS := $(FLOW_BUILD)/results/asap7/ackee_mdp/fix
+FLOW_FIX_SIGNOFF := $(FLOW_PROJECT)/build/signoff/fix-input
+
+$(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/final.odb
+	rm -rf $(FLOW_FIX_RESULTS)
+	cd $(FLOW_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=final -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX_SIGNOFF)
+	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) ACKEE_FIX_SPEF=$(FLOW_FIX_SIGNOFF)/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
+	cp $(FLOW_FIX_RESULTS)/6_final.odb $@
+	cp $(FLOW_FIX_RESULTS)/6_final.gds $(FLOW_BUILD)/fix.gds
+
+.PHONY: synth floorplan global_place place cts route final fix
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 global_place: $(FLOW_BUILD)/global_place.odb
@@ -98,6 +116,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 final: $(FLOW_BUILD)/final.odb
+fix: $(FLOW_BUILD)/fix.odb
 
 # CI: THROUGH GLOBAL PLACEMENT
 # flow-check fails on a constraint that matches nothing (an STA-0xxx "not found"

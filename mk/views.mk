@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # make -j4 views VIEWS_DB=... VIEWS_GDS=... writes the views of any routed database.
 VIEWS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEWS_DB ?= build/flow/final.odb
-VIEWS_GDS ?= build/flow/final.gds
+VIEWS_DB ?= build/flow/fix.odb
+VIEWS_GDS ?= build/flow/fix.gds
 VIEWS_OUT := $(VIEWS_PROJECT)/build/views
 VIEWS_WORK := $(VIEWS_PROJECT)/build/views_work
 VIEWS_STAMPS := $(VIEWS_WORK)/stamps

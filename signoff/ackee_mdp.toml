@@ -1,14 +1,15 @@
 include = "signoff/ackee_mdp.limits.toml"
 design = "design.json"
 
-# stage = "place" or "cts" judges an earlier database of the flow while working
+# stage = "final" judges the routed database before its last repair, and
+# "place" or "cts" an earlier one while working
 [vars]
-stage = "final"
+stage = "fix"
 
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -14,7 +14,7 @@ odb = "build/eco2/$database.odb"
 gds = "build/eco2/final.gds"
 
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/fix.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the stall status is a script on the routed base database, which keeps its macros, pins, clock tree and placement and adds or moves at most 300 cells"
 
