@@ -19,8 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # activity, 82 mW) found the drop in the macro row, where M5 has no M6 strap
 # to climb to: 58 mV with M5 at 10.8 um, 25 mV once M5 climbs straight to M8,
 # and 12 mV with M5 at 5.4 um as well and the stacks held to six cuts a side.
+# The sign-off workload draws 7.2 mW per macro from the macro's view, not 3,
+# and that grid then dropped 16.3 mV at the macros (2.3%) against 7.7 mV at
+# the cells. The macros' current runs along the M8 strap to their M5 straps,
+# so M9 is halved to 10.8 um and the macro M5 straps are widened.
 set mesh_pitch_m8 17.28
-set mesh_pitch_m9 21.6
+set mesh_pitch_m9 10.8
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -60,9 +64,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The register files have M4 supply rails across their width. M5 straps over
-# each macro join them and climb to the M8 mesh through stacked vias.
+# each macro join them and climb to the M8 mesh through stacked vias. The
+# macro's current runs up to 10 um along them from the nearest M8 strap, so
+# they are 0.408 um wide, the widest M5 below the deck's 480 nm limit that
+# pdngen takes. The kit has no via rule for that width, so the V4 arrays get
+# a cut pitch that keeps the deck's 33 nm spacing.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $floorplan::macro_master \
   -halo [lrepeat 4 $floorplan::macro_halo]
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_stripe -grid regfile -layer M5 -width 0.408 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid regfile -layers {M4 M5} -cut_pitch 0.078
 add_pdn_connect -grid regfile -layers {M5 M8} -max_rows 6 -max_columns 6 -cut_pitch 0.078
