@@ -51,7 +51,7 @@ The plan was reviewed against the requirements alone before design work began, a
      - The core presents a held wait again and the block takes it twice, so a second message can go to the same thread.
      - minor (ECO 1)
      - The hold covers the whole writeback stage, and the block ignores writeback and wait valids in a hold cycle.
-     - ECO 1 testbench run (not built yet)
+     - ``writeback_hold`` run of the ECO 1 testbench (reads of a held register in hold cycles)
    * - 9
      - A repeated trunk from the west pin reaches the slot taps between +27 and +137 ps, so port registers sit up to 71 ps from the mean arrival against the 53 ps allowed.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements alone before design work began, a
      - With ECO 1, a read in a hold cycle to the held writeback's register samples the macro before the re-presented writeback lands and returns the old value as ready.
      - serious (ECO 1)
      - In a hold cycle a read that matches the held writeback's register returns not-ready, so the core replays it after the writeback.
-     - ECO 1 testbench run (not built yet)
+     - ``writeback_hold`` run of the ECO 1 testbench (reads of a held register in hold cycles)
    * - 14
      - A wait and a read of a0 of the same thread in one cycle. The plan forwarded only grants to the lookup, so the read saw the old full bit and returned the previous RPC's argument as ready.
      - serious
@@ -86,4 +86,14 @@ The plan was reviewed against the requirements alone before design work began, a
      - With ECO 2's clear sent as a toggle, a fabric reset alone returns the toggle to 0 and the core side takes it as a clear, depending on how many clears came before.
      - serious (ECO 2)
      - The clear is a request level, reset to 0 and held until acknowledged, and the core side acts only on its rising edge.
-     - ECO 2 testbench run with a fabric reset after one clear (not built yet)
+     - ``stall_status`` run of the ECO 2 testbench, with a fabric reset after one clear and after two
+   * - 16
+     - With ECO 1, a wait and a read of a0 of the same thread in a hold cycle. The held wait is ignored in that cycle, so the read sees the old full bit and returns the previous RPC's argument as ready, which is fault 14 again.
+     - serious (ECO 1)
+     - Open. A read in a hold cycle must also return not-ready when the held wait's thread matches it. The ECO 1 patch does not do this yet.
+     - Seen in the ``writeback_hold`` run's trace (core 1, cycle 345), not yet checked by it
+   * - 17
+     - With ECO 1, a read of x0 in a hold cycle whose held writeback is to x0 returns not-ready, although x0 always reads as zero and ready.
+     - minor (ECO 1)
+     - Open. The hold compare must leave out register 0. The core replays the read, so only one cycle is lost.
+     - Not yet checked by a run
