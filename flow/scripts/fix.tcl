@@ -61,15 +61,19 @@ puts "fix: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTING
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_drc.rpt -verbose 1 {*}$arguments
+# The router passes over the whole die however few nets changed, about 20
+# minutes here, so it runs only when a net lost its wires.
+if {[dict size $touched] > 0} {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_fix_drc.rpt -verbose 1 {*}$arguments
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
