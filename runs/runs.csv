@@ -8,3 +8,7 @@ flow-07,global_place,-101.1,-127,-12.2,0,,6462,42617,99280ac
 flow-07,detailed_place,87.3,0,-11.9,0,,6478,42685,99280ac
 flow-07,cts,26.3,0,9.9,0,,7213,49483,99280ac
 flow-07,final,28.7,0,5.3,0,0,7233,49737,99280ac
+flow-08,detailed_place,38.6,0,-10.9,0,,6481,42720,919ddac
+flow-08,cts,14.6,0,7.6,0,,7189,49144,919ddac
+signoff-02,final,21.7,0,0.9,0,0,7210,49421,919ddac
+fix-01,fix,,,,,179,,,383c3ba
