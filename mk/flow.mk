@@ -103,10 +103,13 @@ $(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/final.odb
 	cd $(FLOW_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=final -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX_SIGNOFF)
 	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) ACKEE_FIX_SPEF=$(FLOW_FIX_SIGNOFF)/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
-	cp $(FLOW_FIX_RESULTS)/6_final.odb $@
-	cp $(FLOW_FIX_RESULTS)/6_final.gds $(FLOW_BUILD)/fix.gds
+	if [ -f $(FLOW_FIX_RESULTS)/unchanged ]; then \
+	  cp $(FLOW_BUILD)/final.odb $@ && cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/fix.gds; \
+	else \
+	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_1_fill.sdc && \
+	  $(ORFS) FLOW_VARIANT=fix do-6_report do-gds && \
+	  cp $(FLOW_FIX_RESULTS)/6_final.odb $@ && cp $(FLOW_FIX_RESULTS)/6_final.gds $(FLOW_BUILD)/fix.gds; \
+	fi
 
 .PHONY: synth floorplan global_place place cts route final fix
 synth: $(FLOW_BUILD)/synth.v

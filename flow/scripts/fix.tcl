@@ -17,12 +17,22 @@ read_spef -corner slow $::env(ACKEE_FIX_SPEF)/SS.spef
 read_spef -corner fast $::env(ACKEE_FIX_SPEF)/FF.spef
 
 # BEFORE
+# A database with no miss at the library's limits, which are sign-off's, is
+# taken over unchanged. The repair then keeps a 5% margin.
+report_check_types -max_slew -max_capacitance -violators
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "fix: $misses slew and capacitance misses"
+file mkdir $::env(ACKEE_FIX_RESULTS)
+if {$misses == 0} {
+  close [open $::env(ACKEE_FIX_RESULTS)/unchanged w]
+  exit
+}
+
 set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 remove_fillers
@@ -80,5 +90,4 @@ check_placement -verbose
 
 # AFTER
 report_check_types -max_slew -max_capacitance -violators
-file mkdir $::env(ACKEE_FIX_RESULTS)
 write_db $::env(ACKEE_FIX_RESULTS)/6_1_fill.odb
