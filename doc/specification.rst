@@ -238,7 +238,7 @@ Power and IR drop
 
 The grid has M1 rails, sparse M5 and M7 straps (none on M6 over the macro row) and an M8-M9 mesh with the block's supply pins on M9. The macros' M4 supply pins are strapped from M5.
 
-The static IR limit of 3% per rail is shared with the cluster's grid above the block, because the two drops add at the cells. The block takes 2%, measured from its M9 pins with 3 mW per macro, and the integration notes leave 1% to the cluster. The macros alone draw 48 mW over about 4,500 um2, about 10 W/mm2 locally and about 2 W/mm2 over the core, so the mesh pitch is derived from this budget and not taken from the platform.
+The static IR limit of 3% per rail is shared with the cluster's grid above the block, because the two drops add at the cells. The block takes 2%, measured from its M9 pins with 3 mW per macro, and the integration notes leave 1% to the cluster. The macros alone draw 48 mW over about 4,500 um2, about 10 W/mm2 locally and about 2 W/mm2 over the core, so the mesh pitch is derived from this budget and not taken from the platform. The sign-off workload draws 7.2 mW per macro from the macro's timing view, more than twice the plan's figure, and the drop is judged at that power. The grid therefore has M9 straps every 10.8 um and 0.408 um M5 straps over each macro, which feed the macros' current from the M8 straps to their centre.
 
 Late changes
 ------------
