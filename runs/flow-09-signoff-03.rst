@@ -79,7 +79,11 @@ signoff-02 did not recur. Timing in both modes:
      - +24.7 / +15.0 / +6.4
 
 The rows were removed, and signoff-04 ran the whole sign-off again on the same
-database with ``--record``. Its verdict line and figures are in the README.
+database with ``--record``, which wrote ``runs/signoff.csv``::
+
+   SIGNOFF PASS ackee_mdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff-03's.
 
 The project's own checks on this database: ``make xcheck`` 86 of 86 (43 on the
 RTL, 43 on the final netlist), ``make scan-shift`` 16 of 16 chains, and

@@ -14,3 +14,4 @@ signoff-02,final,21.7,0,0.9,0,0,7210,49421,919ddac
 fix-01,fix,,,,,179,,,383c3ba
 flow-09,cts,3.8,0,10.0,0,,,,fd50337
 signoff-03,final,46.4,0,6.4,0,0,7217,49492,fd50337
+signoff-04,final,46.4,0,6.4,0,0,7217,49492,fd50337
