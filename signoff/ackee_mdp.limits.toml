@@ -134,3 +134,9 @@ max = 4
 [[goal]]
 figure = "bench_max_message_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: die 349.326 x 73.440 um (core 345.006 x 69.120 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25650
+max = 25660
