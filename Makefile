@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/ackee_mdp.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include $(wildcard mk/*.mk)
 
@@ -19,6 +20,7 @@ help:
 	@echo "make check-targets  targets that the sign-off command does not measure"
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make signoff        every stage to GDS, then the whole sign-off and the project's own checks"
+	@echo "                    (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 	@echo "make views          hand-off views of the final database in build/views"
 	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on)"
 
@@ -38,7 +40,7 @@ early: place
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: fix
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_BUILD)/fix.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/fix.odb || status=1; \
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FLOW_BUILD)/fix.odb || status=1; \
