@@ -24,11 +24,12 @@ $(CHECKS_CELLS): $(CHECKS_KIT_MODELS)
 # FOUR-STATE RESET CHECK
 # XCHECK_NETLIST may also name a database, such as build/flow/final.odb.
 XCHECK_NETLIST ?= $(wildcard $(CHECKS_PROJECT)/build/flow/synth.v)
+XCHECK_OUT ?= $(CHECKS_BUILD)/xcheck
 
 .PHONY: xcheck
 xcheck: $(CHECKS_CELLS)
 	$(if $(XCHECK_NETLIST),,@echo "xcheck: build/flow/synth.v is not built yet, so only the RTL is run")
-	cd $(CHECKS_PROJECT) && OPENROAD_EXE=$(OPENROAD_EXE) tests/xcheck/xcheck.sh $(CHECKS_BUILD)/xcheck $(CHECKS_CELLS) \
+	cd $(CHECKS_PROJECT) && OPENROAD_EXE=$(OPENROAD_EXE) tests/xcheck/xcheck.sh $(XCHECK_OUT) $(CHECKS_CELLS) \
 	  rtl "$(CHECKS_RTL)" $(if $(XCHECK_NETLIST),netlist "$(XCHECK_NETLIST)")
 
 # SCAN SHIFT

@@ -127,3 +127,41 @@ $(1)-crossings-case: $(ECO_BUILD)/$(1)/$(2).done $(ECO_BUILD)/$(1)/lib.done
 endef
 
 $(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.clear_ack))
+
+# LAYOUT OF ECO 2
+# eco/eco2/layout.tcl edits the routed base database and routes the changed
+# nets. Its result is the fill database of the eco2 variant, from which ORFS
+# makes the final report, netlist and GDS. The stamp holds the content hash of
+# the base database, the scripts and the patches.
+ECO2_BUILD := $(ECO_BUILD)/eco2
+ECO2_BASE ?= $(ECO_PROJECT)/build/flow/fix.odb
+ECO2_CORES ?= 6
+ECO2_ORFS = $(ORFS) WORK_HOME=$(ECO2_BUILD)/orfs FLOW_VARIANT=eco2 NUM_CORES=$(ECO2_CORES)
+ECO2_RESULTS := $(ECO2_BUILD)/orfs/results/asap7/ackee_mdp/eco2
+
+$(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthesis.tcl
+	mkdir -p $(ECO2_BUILD)/synth/tmp
+	cd $(ECO_PROJECT) && TMPDIR=$(ECO2_BUILD)/synth/tmp ECO_LIB=$(ECO2_BUILD)/lib \
+	  ECO_FILES="$(call eco_files,build/eco2/src/design.json)" ECO_NETLIST=$@.new \
+	  yosys -q -l $(ECO2_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
+	mv $@.new $@
+
+$(ECO2_BUILD)/layout.hash: FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch \
+	  eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
+	  flow/constraints/func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 layout inputs changed"; fi
+
+$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
+	rm -rf $(ECO2_BUILD)/orfs $@ $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
+	cd $(ECO_PROJECT) && ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco2/layout.tcl RUN_LOG_NAME_STEM=eco2_layout
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ECO2_ORFS) do-6_report do-gds
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_BUILD)/final.gds
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_BUILD)/final.v
+	cp $(ECO2_RESULTS)/6_final.odb $@
+
+.PHONY: eco2
+eco2: $(ECO2_BUILD)/final.odb
