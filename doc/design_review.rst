@@ -90,10 +90,10 @@ The plan was reviewed against the requirements alone before design work began, a
    * - 16
      - With ECO 1, a wait and a read of a0 of the same thread in a hold cycle. The held wait is ignored in that cycle, so the read sees the old full bit and returns the previous RPC's argument as ready, which is fault 14 again.
      - serious (ECO 1)
-     - Open. A read in a hold cycle must also return not-ready when the held wait's thread matches it. The ECO 1 patch does not do this yet.
-     - Seen in the ``writeback_hold`` run's trace (core 1, cycle 345), not yet checked by it
+     - The lookup sees a wait presented in a hold cycle, although the wait bits and full bits ignore it until it is presented again, so a read of a0-a7 of its thread in the hold cycle returns not-ready.
+     - ``writeback_hold`` run of the ECO 1 testbench (a held wait with reads of a0 and of a plain register of its thread, and random traffic), and the ``held_wait_read`` case of ``make eco1-case``
    * - 17
      - With ECO 1, a read of x0 in a hold cycle whose held writeback is to x0 returns not-ready, although x0 always reads as zero and ready.
      - minor (ECO 1)
-     - Open. The hold compare must leave out register 0. The core replays the read, so only one cycle is lost.
-     - Not yet checked by a run
+     - The flag that marks a held writeback leaves out writebacks to x0, so such a writeback matches no read.
+     - ``writeback_hold`` run of the ECO 1 testbench (reads of x0 and x1 while a writeback to x0 is held), and the ``held_x0_read`` case of ``make eco1-case``

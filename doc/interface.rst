@@ -58,7 +58,7 @@ Every port of core *N* (0 to 7) carries ``coreN_`` in its name. All core-facing 
    * - ``coreN_wb_hold``
      - out
      - 1
-     - Tied low in the base revision.
+     - The writeback and wait of this cycle are held (ECO 1, see `Writeback hold`_). Tied low in the base revision.
    * - ``coreN_wait_valid``
      - in
      - 1
@@ -184,6 +184,41 @@ A wait requested in cycle *W* takes effect at edge *W+2*. At that edge the threa
      - The pick is ordered after the wait. The message goes to the thread and the thread is no longer waiting.
    * - Wait that takes effect after the thread was picked, while pairs of its message are pending
      - The remaining pairs are dropped, including a pair that would be granted at that edge. The message's entry is freed and its credit returned.
+
+Writeback hold
+~~~~~~~~~~~~~~
+
+With ECO 1 the block holds one writeback when a message pair has lost the port three times running. A pair loses the port at an edge at which a writeback takes it and the pair is not dropped. ``wb_hold`` is high in cycle *E*, the hold cycle, when all of these hold:
+
+* the current pair lost the port at edges *E-1* and *E*;
+* cycle *E-1* is not a hold cycle, and a writeback not to x0 is at the pins in it;
+* no wait of the pair's thread is at the pins in cycle *E-1*.
+
+The writeback of cycle *E-1* takes the port at edge *E+1*, and the pair is granted at edge *E+2*, which the writeback of the hold cycle would have taken. ``wb_hold`` comes from a register and is low in the cycle after a core reset edge.
+
+In a hold cycle the block ignores ``wb_valid`` and ``wait_valid``. The core keeps its writeback and wait and presents them again in the next cycle, where they are taken as usual. A read presented in a hold cycle still completes four cycles later, with the results below.
+
+.. list-table:: Read requested in a hold cycle *R*
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Register read
+     - ``not_ready``
+     - ``data``
+   * - x0, also when the held writeback is to x0
+     - 0
+     - 0
+   * - The register of the held writeback (same thread and number)
+     - 1
+     - 0
+   * - a0-a7 of the thread of the held wait
+     - 1
+     - 0
+   * - Any other register, including the other half of the held writeback's row
+     - as in a cycle without a hold
+     - as in a cycle without a hold
+
+A read of a0-a7 of the held wait's thread thus returns what it would if the wait were taken in cycle *R*, and the core replays a not-ready read. Because the held writeback and wait are presented again in cycle *R+1*, a read replayed from *R+1* on sees the new value and the wait. If edge *R+2* is a core reset edge, the read sees every full bit set (see `Resets`_), so the held wait has no effect on it, while a read of the held writeback's register still returns not-ready.
 
 Full/empty bits
 ~~~~~~~~~~~~~~~

@@ -250,7 +250,15 @@ ECO 1, writeback hold
 
 Each write arbiter counts the consecutive cycles in which a message pair lost the port. After three losses the pair wins the next slot, and ``coreN_wb_hold`` is raised, from a register, in the cycle whose writeback number would have used that slot. The hold covers the core's whole writeback stage: the core keeps that writeback or wait and presents it again, and the block ignores ``coreN_wb_valid`` and ``coreN_wait_valid`` in that cycle, so it never buffers a writeback or takes a wait twice.
 
-A read presented in a hold cycle to the register of the held writeback would otherwise return the old value as ready, although the core may rely on seeing a same-cycle writeback. In a hold cycle the block therefore compares each read's address with the held writeback's register number and returns not-ready on a match. The core already replays a read that returns not-ready, and it presents the writeback again in the next cycle, so the replayed read sees the new value.
+A read presented in a hold cycle would otherwise return the old value as ready where the core relies on seeing a same-cycle writeback or wait. The reads of a hold cycle therefore see the held requests, although no state changes until they are presented again:
+
+* a read of the held writeback's register returns not-ready, and x0 is left out of this compare because it always reads as zero and ready;
+* a read of a0-a7 of the held wait's thread returns not-ready, as if the wait were taken;
+* every other read is answered as in a cycle without a hold.
+
+The core already replays a read that returns not-ready, and it presents the writeback and wait again in the next cycle, so the replayed read sees the new value. The interface note gives each outcome (Writeback hold).
+
+The logic is kept small so that it fits the late change's cell limit. Each write arbiter has three new flops: the pair's loss at the last edge, the hold, and a flag that marks the registered writeback number as held and not to x0. The writeback and wait valids are gated with the hold before their pin registers. The full/empty bits register the wait valid once more without the gate, and the lookup's wait clear uses that copy, so a read in a hold cycle sees the held wait while the wait and full bits ignore it. The read match reuses the lookup's compare of the writeback number with the read address, which needs only the two upper register bits besides, and forces the read pipe's argument flag with a clear full bit.
 
 ECO 2, stall status
 ~~~~~~~~~~~~~~~~~~~
@@ -264,7 +272,7 @@ Test plan for the late changes
 
 Each late change gets its own testbench runs on its patched RTL, besides the base runs.
 
-* ECO 1: a message pair that loses the port three cycles running, with the hold raised in the right cycle; waits and writebacks presented in held cycles, which must be taken once only; a read in a hold cycle of the held writeback's register, which must return not-ready and then the new value when replayed.
+* ECO 1: a message pair that loses the port three cycles running, with the hold raised in the right cycle; waits and writebacks presented in held cycles, which must be taken once only; a read in a hold cycle of the held writeback's register, which must return not-ready and then the new value when replayed; a read of a0 of the held wait's thread, which must return not-ready, with a plain register of that thread read as usual; reads of x0 and x1 while a writeback to x0 is held, which must return their values as ready.
 * ECO 2: isolated one-cycle stalls on every read port, each of which must set the bit; a clear in mid-traffic, with a stall in the same cycle winning; a fabric reset alone after one clear and after two, which must leave a recorded stall set; the crossings check of the ECO 2 sign-off.
 
 Protocol models

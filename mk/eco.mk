@@ -108,7 +108,7 @@ endef
 ECO1_RUNS := "+test=writeback_hold"
 ECO2_RUNS := "+test=stall_status"
 
-$(eval $(call eco_targets,eco1,$(ECO1_RUNS),))
+$(eval $(call eco_targets,eco1,$(ECO1_RUNS),held_wait_read held_x0_read))
 $(eval $(call eco_targets,eco2,$(ECO2_RUNS),toggle_clear))
 
 # CROSSINGS ON A BAD INPUT

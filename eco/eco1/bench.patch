@@ -1,15 +1,16 @@
 diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 --- a/model/mdp_reference.sv
 +++ b/model/mdp_reference.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
      logic        known;       // data is defined (register written since power-up)
      logic        crossed;     // in the pipe at a core reset edge
      logic        forced;      // full bit clear before a reset edge R+2
 +    logic        held;        // register of the writeback held in the request cycle
++    logic        held_wait;   // a0-a7 of the thread of the wait held in the request cycle
      logic [7:0]  addr;
      logic        not_ready;
      logic [31:0] data;
-@@ -37,6 +38,11 @@
+@@ -37,6 +39,11 @@
    int          staged        [CORES];
    int          assigned      [CORES];
  
@@ -21,7 +22,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
    // CREDITS AND ERRORS
    int outstanding    [CORES];
    int owed           [CORES];
-@@ -91,6 +97,10 @@
+@@ -91,6 +98,12 @@
    int count_reset_wait;
    int count_reset_beat;
    int count_reset_pairs;
@@ -29,10 +30,12 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 +  int count_held_writeback;
 +  int count_held_wait;
 +  int count_held_read;
++  int count_held_wait_read;
++  int count_held_x0_read;
  
    int error_count;
  
-@@ -118,6 +128,10 @@
+@@ -118,6 +131,12 @@
      count_reset_wait = 0;
      count_reset_beat = 0;
      count_reset_pairs = 0;
@@ -40,10 +43,12 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 +    count_held_writeback = 0;
 +    count_held_wait = 0;
 +    count_held_read = 0;
++    count_held_wait_read = 0;
++    count_held_x0_read = 0;
      for (int n = 0; n < CORES; n++) begin
        for (int a = 0; a < 256; a++) begin
          regs[n][a] = 32'h0;
-@@ -168,6 +182,9 @@
+@@ -168,6 +187,9 @@
      wait_thread[n] = 3'd0;
      wb_write[n] = 0;
      pair_write[n] = 0;
@@ -53,7 +58,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
    endfunction
  
    // QUERIES
-@@ -324,6 +341,7 @@
+@@ -324,6 +346,7 @@
        slot.crossed = slot.valid;
        slot.forced = slot.valid && slot.addr[4:0] >= 5'd10 && slot.addr[4:0] <= 5'd17
                      && !full[n][slot.addr[7:5]][slot.addr[4:0] - 5'd10];
@@ -61,7 +66,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
        read_pipe[n][r][1] = slot;
  
        slot = '0;
-@@ -361,6 +379,8 @@
+@@ -361,6 +384,8 @@
      bit       wait_now;
      int       wait_target;
      bit       port_taken;
@@ -70,7 +75,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
      bit       completed;
      int       count;
      int       thread;
-@@ -462,11 +482,13 @@
+@@ -462,11 +487,13 @@
  
      // current message: grant, drop or completion
      completed = 0;
@@ -84,7 +89,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
        end else begin
          pair = entry_pair[n][0];
          thread = entry_thread[n][0];
-@@ -525,10 +547,25 @@
+@@ -525,10 +552,25 @@
      if (initial_done[n] && outstanding[n] + owed[n] + staged[n] + int'(free_pending[n]) != depth)
        report($sformatf("core %0d credit sum %0d+%0d+%0d+%0d", n, outstanding[n], owed[n], staged[n], free_pending[n]));
  
@@ -113,22 +118,31 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
      wait_thread[n] = in_wait_thread;
  
      // read pipelines
-@@ -549,6 +586,8 @@
+@@ -549,6 +591,8 @@
        thread = int'(slot.addr[7:5]);
        if (slot.valid && number >= 10 && number <= 17)
          slot.not_ready = !full[n][thread][number - 10];
-+      if (slot.valid && slot.held)
++      if (slot.valid && (slot.held || slot.held_wait))
 +        slot.not_ready = 1;
        read_pipe[n][r][1] = slot;
  
        slot = '0;
-@@ -556,8 +595,14 @@
+@@ -556,8 +600,23 @@
        slot.addr = in_rd_addr[8 * r +: 8];
        slot.care = 1;
        slot.known = 1;
-+      slot.held = hold[n] && in_wb_valid && slot.addr == in_wb_addr;
++      // A read in a hold cycle returns not-ready for the held writeback's register, x0 aside, and for a0-a7 of
++      // the held wait's thread, as if that wait were taken. A reset edge R+2 sets every full bit, which
++      // overrides the wait but not the writeback.
++      number = int'(slot.addr[4:0]);
++      slot.held = hold[n] && in_wb_valid && in_wb_addr[4:0] != 5'd0 && slot.addr == in_wb_addr;
++      slot.held_wait = hold[n] && in_wait_valid && in_wait_thread == slot.addr[7:5] && number >= 10 && number <= 17;
 +      if (slot.valid && slot.held)
 +        count_held_read++;
++      if (slot.valid && slot.held_wait)
++        count_held_wait_read++;
++      if (slot.valid && hold[n] && in_wb_valid && in_wb_addr[4:0] == 5'd0 && number == 0)
++        count_held_x0_read++;
        read_pipe[n][r][0] = slot;
      end
 +
@@ -165,7 +179,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    // VALUES AT THE PINS IN THIS CYCLE
    bit           applied_rst_n;
    bit   [15:0]  applied_rd_valid;
-@@ -439,6 +450,8 @@
+@@ -444,6 +455,8 @@
        wait_thread[n] = 3'd0;
        wb_data_due[n] = 0;
        wb_data_value[n] = 32'h0;
@@ -174,7 +188,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        disp_credits[n] = 0;
        probe_mode[n] = 0;
        probe_thread[n] = 0;
-@@ -569,6 +582,10 @@
+@@ -575,6 +588,10 @@
    // CORE DOMAIN DRIVER
    task automatic drive_core_inputs();
      int slot;
@@ -185,7 +199,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      slot = cycle_count % 8;
      core_rst_n = !core_reset_request;
      applied_rst_n = !core_reset_request;
-@@ -582,18 +599,43 @@
+@@ -588,18 +605,43 @@
          history_rd_addr[slot][n][r] = rd_addr[n][r];
        end
  
@@ -237,7 +251,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        applied_wait_thread[3 * n +: 3] = wait_thread[n];
      end
  
-@@ -618,8 +660,8 @@
+@@ -624,8 +666,8 @@
                fail($sformatf("core%0d_rd%0d_data %h, expected %h", n, r, rd_data[n][r], model.result_data(n, r)));
            end
          end
@@ -248,7 +262,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        end
        expected_credit = model.credit_vector();
        if (msg_credit !== expected_credit)
-@@ -848,6 +890,9 @@
+@@ -852,6 +894,9 @@
        for (int r = 0; r < 2; r++)
          if (!req_rd_valid[n][r] && chance(read_rate))
            read(n, r, random_read_address());
@@ -258,17 +272,20 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        if (!req_wb_valid[n] && chance(writeback_rate))
          writeback(n, random_writeback_address(), random32());
        if (!req_wait_valid[n] && chance(wait_rate))
-@@ -1391,6 +1436,9 @@
+@@ -1430,6 +1475,12 @@
                 model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                 model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                 model.count_reset_beat, model.count_reset_pairs);
-+    if (model.count_hold != 0)
-+      $display("writeback hold: holds %0d, held writebacks %0d, held waits %0d, reads of a held register %0d",
-+               model.count_hold, model.count_held_writeback, model.count_held_wait, model.count_held_read);
++    if (model.count_hold != 0) begin
++      $display("writeback hold: holds %0d, held writebacks %0d, held waits %0d",
++               model.count_hold, model.count_held_writeback, model.count_held_wait);
++      $display("reads in a hold cycle: of the held register %0d, of the held wait's thread %0d, of x0 with x0 held %0d",
++               model.count_held_read, model.count_held_wait_read, model.count_held_x0_read);
++    end
      if (count_status_checked != 0)
        $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
                 count_status_checked, count_status_fresh);
-@@ -2264,6 +2312,163 @@
+@@ -2761,6 +2812,189 @@
      check_settled_status(8'hff);
    endtask
  
@@ -302,11 +319,15 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +    int           held_waits;
 +    int           held_writebacks;
 +    int           held_reads;
++    int           held_wait_reads;
++    int           held_x0_reads;
 +    bring_up(8'hff);
 +    holds = model.count_hold;
 +    held_waits = model.count_held_wait;
 +    held_writebacks = model.count_held_writeback;
 +    held_reads = model.count_held_read;
++    held_wait_reads = model.count_held_wait_read;
++    held_x0_reads = model.count_held_x0_read;
 +
 +    // A writeback in every cycle from the cycle after the beat (cycle 0) on. Each pair loses the port three
 +    // cycles running, the third time in a hold cycle (5, 9, 13 and 17), and wins the edge after the next
@@ -333,15 +354,20 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +    end
 +    idle(8);
 +
-+    // A wait in a hold cycle is ignored, so a read of the same thread in that cycle still finds a0 full, and the
-+    // wait presented again in the next cycle is taken once.
++    // A wait in a hold cycle is taken only when it is presented again, in the next cycle, and then once. A read
++    // of a0-a7 of its thread in the hold cycle already returns not-ready, as in a cycle that takes the wait, while
++    // the thread's other registers read as usual.
 +    value = random32();
++    other = random32();
 +    writeback(1, address(5, 10), value);
++    cycle();
++    writeback(1, address(5, 6), other);
 +    cycle();
 +    idle(4);
 +    run_to_hold(1, 3, words);
 +    thread_wait(1, 5);
-+    read_expect(1, 0, address(5, 10), 0, value);
++    read_expect(1, 0, address(5, 10), 1, 32'h0);
++    read_expect(1, 1, address(5, 6), 0, other);
 +    cycle();
 +    read_expect(1, 0, address(5, 10), 1, 32'h0);
 +    cycle();
@@ -405,10 +431,27 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +    read_expect(3, 1, address(7, 12), 0, words[95:64]);
 +    cycle();
 +    idle(8);
++
++    // A held writeback to x0 matches no read. x0 reads as zero and ready, and so does x1 of the same thread.
++    other = random32();
++    writeback(4, address(2, 1), other);
++    cycle();
++    idle(4);
++    run_to_hold(4, 6, words);
++    writeback(4, address(2, 0), random32());
++    read_expect(4, 0, address(2, 0), 0, 32'h0);
++    read_expect(4, 1, address(2, 1), 0, other);
++    cycle();
++    read_expect(4, 0, address(2, 0), 0, 32'h0);
++    read_expect(4, 1, address(2, 1), 0, other);
++    cycle();
++    idle(16);
 +    expect_more("writeback hold", holds + 6, model.count_hold);
 +    expect_more("wait in a hold cycle", held_waits, model.count_held_wait);
 +    expect_more("writeback in a hold cycle", held_writebacks + 3, model.count_held_writeback);
 +    expect_more("read of the held register in a hold cycle", held_reads + 2, model.count_held_read);
++    expect_more("read of the held wait's thread in a hold cycle", held_wait_reads, model.count_held_wait_read);
++    expect_more("read of x0 in a hold cycle of a writeback to x0", held_x0_reads, model.count_held_x0_read);
 +
 +    // random traffic with writebacks on most cycles
 +    holds = model.count_hold;
@@ -432,7 +475,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    // MAIN
    initial begin : main
      initialise();
-@@ -2294,6 +2499,8 @@
+@@ -2791,6 +3025,8 @@
        test_random();
      else if (test_name == "workload")
        test_workload();

@@ -114,7 +114,7 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
    // WRITE PORT
    logic        writeback_valid;
    logic [7:0]  writeback_addr;
-+  logic        held_valid;
++  logic        held_writeback;
    logic [1:0]  pair_empty;
    logic        write_enable;
    logic [6:0]  write_row;
@@ -128,17 +128,14 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
      .writeback_valid (writeback_valid),
      .writeback_addr  (writeback_addr),
      .port_busy       (port_busy),
-+    .held_valid      (held_valid),
++    .held_writeback  (held_writeback),
 +    .pair_waiting    (pair_waiting),
      .pair_grant      (pair_grant),
      .pair_thread     (pair_thread),
      .pair_index      (pair_index),
-@@ -106,23 +115,30 @@
-   );
+@@ -107,11 +116,13 @@
  
    // FULL/EMPTY BITS
-+  // A wait presented in a hold cycle is presented again, and only that one is taken.
-+  logic       wait_taken;
    logic [2:0] lookup_thread_0;
 -  logic [2:0] lookup_register_0;
 +  logic [4:0] lookup_register_0;
@@ -149,25 +146,19 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
    logic       lookup_full_1;
 +  logic       lookup_held_0;
 +  logic       lookup_held_1;
-+
-+  assign wait_taken = wait_valid && !wb_hold;
  
    mdp_full_empty u_full_empty (
      .clk               (clk),
-     .rst_n             (rst_n),
--    .wait_valid        (wait_valid),
-+    .wait_valid        (wait_taken),
-     .wait_thread       (wait_thread),
-     .wait_take         (wait_take),
-     .wait_take_thread  (wait_take_thread),
+@@ -123,6 +134,8 @@
      .wait_bits         (wait_bits),
      .writeback_valid   (writeback_valid),
      .writeback_addr    (writeback_addr),
-+    .held_valid        (held_valid),
++    .hold              (wb_hold),
++    .held_writeback    (held_writeback),
      .pick              (pick),
      .pick_thread       (pick_thread),
      .pair_grant        (pair_grant),
-@@ -132,9 +148,11 @@
+@@ -132,9 +145,11 @@
      .lookup_thread_0   (lookup_thread_0),
      .lookup_register_0 (lookup_register_0),
      .lookup_full_0     (lookup_full_0),
@@ -180,7 +171,7 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
    );
  
    // READ PORTS AND BANKS
-@@ -155,6 +173,7 @@
+@@ -155,6 +170,7 @@
      .lookup_thread   (lookup_thread_0),
      .lookup_register (lookup_register_0),
      .lookup_full     (lookup_full_0),
@@ -188,7 +179,7 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
      .write_enable    (write_enable),
      .write_row       (write_row),
      .write_mask      (write_mask),
-@@ -174,6 +193,7 @@
+@@ -174,6 +190,7 @@
      .lookup_thread   (lookup_thread_1),
      .lookup_register (lookup_register_1),
      .lookup_full     (lookup_full_1),
@@ -199,15 +190,16 @@ diff -ruN a/rtl/mdp_core_slice.sv b/rtl/mdp_core_slice.sv
 diff -ruN a/rtl/mdp_full_empty.sv b/rtl/mdp_full_empty.sv
 --- a/rtl/mdp_full_empty.sv
 +++ b/rtl/mdp_full_empty.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
  
    input  logic       writeback_valid,
    input  logic [7:0] writeback_addr,
-+  input  logic       held_valid,          // writeback_addr is that of a held writeback
++  input  logic       hold,                // waits and writebacks are held in this cycle
++  input  logic       held_writeback,      // writeback_addr is the held writeback's
  
    input  logic       pick,
    input  logic [2:0] pick_thread,
-@@ -22,11 +23,13 @@
+@@ -22,11 +24,13 @@
    output logic [1:0] pair_empty,
  
    input  logic [2:0] lookup_thread_0,
@@ -224,13 +216,38 @@ diff -ruN a/rtl/mdp_full_empty.sv b/rtl/mdp_full_empty.sv
  );
  
    // A full bit is indexed {thread, n} for argument register a(n), which is x(10 + n).
-@@ -121,22 +124,29 @@
+@@ -39,17 +43,23 @@
+   endfunction
+ 
+   // WAIT PIN STAGE
++  // A wait presented in a hold cycle is registered but takes no effect. Only
++  // the lookup sees it, so that a read of the same cycle finds the thread's
++  // arguments empty, as it would if the wait were taken. The seen flag needs
++  // no reset, because after a reset edge it meets only invalid reads.
+   logic       wait_valid_p1;
++  logic       wait_seen_p1;
+   logic [2:0] wait_thread_p1;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       wait_valid_p1 <= 1'b0;
+     else
+-      wait_valid_p1 <= wait_valid;
++      wait_valid_p1 <= wait_valid && !hold;
+   end
+ 
+   always_ff @(posedge clk) begin
++    wait_seen_p1 <= wait_valid;
+     wait_thread_p1 <= wait_thread;
+   end
+ 
+@@ -121,22 +131,29 @@
    // change made at the edge at which it registers the bit. The set and clear
    // terms are compared against the looked-up index rather than selected out of
    // full_next, which keeps the picker out of the 64-way select. At a reset edge
 -  // every bit becomes full.
-+  // every bit becomes full. The index compare also serves the match with a
-+  // held writeback, which needs only the two upper register bits besides.
++  // every bit becomes full. The index compare with the writeback also finds
++  // the held writeback's register, with the two upper register bits added.
    logic [5:0] lookup_index_0;
 +  logic       lookup_writeback_0;
    logic       lookup_set_0;
@@ -242,21 +259,23 @@ diff -ruN a/rtl/mdp_full_empty.sv b/rtl/mdp_full_empty.sv
  
 -  assign lookup_index_0 = argument_index(lookup_thread_0, lookup_register_0);
 -  assign lookup_set_0 = (writeback_set && writeback_index == lookup_index_0) || (pair_grant && pair_base[5:1] == lookup_index_0[5:1]);
+-  assign lookup_clear_0 = wait_valid_p1 && wait_thread_p1 == lookup_thread_0;
 +  assign lookup_index_0 = argument_index(lookup_thread_0, lookup_register_0[2:0]);
 +  assign lookup_writeback_0 = writeback_index == lookup_index_0;
 +  assign lookup_set_0 = (writeback_set && lookup_writeback_0) || (pair_grant && pair_base[5:1] == lookup_index_0[5:1]);
-   assign lookup_clear_0 = wait_valid_p1 && wait_thread_p1 == lookup_thread_0;
++  assign lookup_clear_0 = wait_seen_p1 && wait_thread_p1 == lookup_thread_0;
    assign lookup_full_0 = !rst_n || ((full_q[lookup_index_0] || lookup_set_0) && !lookup_clear_0);
-+  assign lookup_held_0 = held_valid && lookup_writeback_0 && writeback_addr[4:3] == lookup_register_0[4:3];
++  assign lookup_held_0 = held_writeback && lookup_writeback_0 && writeback_addr[4:3] == lookup_register_0[4:3];
  
 -  assign lookup_index_1 = argument_index(lookup_thread_1, lookup_register_1);
 -  assign lookup_set_1 = (writeback_set && writeback_index == lookup_index_1) || (pair_grant && pair_base[5:1] == lookup_index_1[5:1]);
+-  assign lookup_clear_1 = wait_valid_p1 && wait_thread_p1 == lookup_thread_1;
 +  assign lookup_index_1 = argument_index(lookup_thread_1, lookup_register_1[2:0]);
 +  assign lookup_writeback_1 = writeback_index == lookup_index_1;
 +  assign lookup_set_1 = (writeback_set && lookup_writeback_1) || (pair_grant && pair_base[5:1] == lookup_index_1[5:1]);
-   assign lookup_clear_1 = wait_valid_p1 && wait_thread_p1 == lookup_thread_1;
++  assign lookup_clear_1 = wait_seen_p1 && wait_thread_p1 == lookup_thread_1;
    assign lookup_full_1 = !rst_n || ((full_q[lookup_index_1] || lookup_set_1) && !lookup_clear_1);
-+  assign lookup_held_1 = held_valid && lookup_writeback_1 && writeback_addr[4:3] == lookup_register_1[4:3];
++  assign lookup_held_1 = held_writeback && lookup_writeback_1 && writeback_addr[4:3] == lookup_register_1[4:3];
  
  endmodule
 diff -ruN a/rtl/mdp_picker.sv b/rtl/mdp_picker.sv
@@ -290,7 +309,7 @@ diff -ruN a/rtl/mdp_read_pipe.sv b/rtl/mdp_read_pipe.sv
 -  output logic [2:0]  lookup_register,   // low bits of the register number
 +  output logic [4:0]  lookup_register,
    input  logic        lookup_full,       // full bit just after the next edge
-+  input  logic        lookup_held,       // register of a writeback held in the last cycle
++  input  logic        lookup_held,       // register of the writeback held in the last cycle
  
    input  logic        write_enable,
    input  logic [6:0]  write_row,
@@ -307,7 +326,7 @@ diff -ruN a/rtl/mdp_read_pipe.sv b/rtl/mdp_read_pipe.sv
  
    // Only the pin stage is reset. A read presented before a core reset still
    // completes, and one presented during it enters the pipe as invalid.
-+  // A read of a held writeback's register is taken as a read of an empty
++  // A read of the held writeback's register is taken as a read of an empty
 +  // argument register, so it returns not-ready.
    always_ff @(posedge clk) begin
      valid_p2 <= valid_p1;
@@ -334,51 +353,53 @@ diff -ruN a/rtl/mdp_write_arbiter.sv b/rtl/mdp_write_arbiter.sv
    output logic         writeback_valid,  // writeback number, registered
    output logic [7:0]   writeback_addr,
    output logic         port_busy,        // the writeback takes the port at the next edge
-+  output logic         held_valid,       // a writeback was held in the last cycle
++  output logic         held_writeback,   // writeback_addr is that of a held writeback, not to x0
  
 +  input  logic         pair_waiting,     // the current pair asks for the port
    input  logic         pair_grant,
    input  logic [2:0]   pair_thread,
    input  logic [1:0]   pair_index,
-@@ -23,6 +28,37 @@
+@@ -23,6 +28,39 @@
    output logic [63:0]  write_data
  );
  
 +  // WRITEBACK HOLD
-+  // A pair that loses the port three cycles running wins the next slot. The
-+  // writeback that would take that slot is at the pins in the third of those
-+  // cycles, so the hold is raised in it, and the third loss is predicted from
-+  // the writeback and wait that the same edge registers.
++  // The hold is raised after an edge at which the pair lost the port for the
++  // second time running, when the writeback registered at that edge will take
++  // the port from it a third time. The pair then wins the edge after the hold
++  // cycle. A wait of the pair's thread registered at that edge drops the pair
++  // instead, so it raises no hold.
 +  logic loss;
 +  logic loss_q;
-+  logic next_busy;
-+  logic next_drop;
 +  logic hold_q;
-+  logic held_q;
++  logic wb_writes;
++  logic held_writeback_q;
 +
 +  assign loss = pair_waiting && port_busy;
-+  assign next_busy = wb_valid && !hold_q && wb_addr[4:0] != 5'd0;
-+  assign next_drop = wait_valid && !hold_q && wait_thread == pair_thread;
++  assign wb_writes = wb_valid && wb_addr[4:0] != 5'd0;
++
++  // Neither flag needs a reset. No pair waits in the cycle after a reset edge,
++  // and the only reads that a stale held flag meets were presented during the
++  // reset, so they are invalid.
++  always_ff @(posedge clk) begin
++    loss_q <= loss;
++    held_writeback_q <= hold_q && wb_writes;
++  end
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      loss_q <= 1'b0;
++    if (!rst_n)
 +      hold_q <= 1'b0;
-+      held_q <= 1'b0;
-+    end else begin
-+      loss_q <= loss;
-+      hold_q <= loss && loss_q && next_busy && !next_drop;
-+      held_q <= hold_q && wb_valid;
-+    end
++    else
++      hold_q <= loss && loss_q && !hold_q && wb_writes && !(wait_valid && wait_thread == pair_thread);
 +  end
 +
 +  assign wb_hold = hold_q;
-+  assign held_valid = held_q;
++  assign held_writeback = held_writeback_q;
 +
    // WRITEBACK NUMBER
    logic       wb_valid_p1;
    logic [7:0] wb_addr_p1;
-@@ -31,7 +67,7 @@
+@@ -31,7 +69,7 @@
      if (!rst_n)
        wb_valid_p1 <= 1'b0;
      else
