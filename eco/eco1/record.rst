@@ -22,7 +22,7 @@ Fix
 
 * The full/empty bits register the wait valid a second time without the hold gate, and only the lookup's wait clear uses that copy. A read in a hold cycle therefore sees the held wait, while the wait bits, the full bits and the picker ignore it until it is presented again.
 * The flag that marks the registered writeback number as held is set only for a writeback to a register other than x0. This decode is shared with the hold condition, so it costs no gate.
-* The write arbiter keeps three flops (last loss, hold and held writeback). The last loss and the held flag have no reset, because nothing reads them in the cycle after a reset edge.
+* The write arbiter keeps three flops (last loss, hold and held writeback). The last loss and the held flag have no reset. After a reset edge no pair waits and the reads that the held flag meets are invalid, so a stale value never reaches an output.
 
 A two-bit loss count would need an incrementer and two decodes. The last loss alone is enough, because the hold cycle always ends with the third loss and the pair wins the next edge.
 
