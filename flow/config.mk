@@ -20,6 +20,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
+# PARASITICS
+# Layer and via values fitted to the sign-off extraction (see the parasitics
+# correlation record). The platform's M2 resistance is half again sign-off's.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+
 # LIBRARIES AND CORNERS
 # LVT is named first, so it gives the flops and clock buffers. RVT is loaded
 # because the port driver model is BUFx2_ASAP7_75t_R.
@@ -54,6 +59,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+# Nets over 50 um come out about 15% slower at sign-off than in the flow's
+# estimates (249 against 292 ps on the worst), so slew is repaired with that
+# margin.
+export SLEW_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2

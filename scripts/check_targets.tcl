@@ -34,7 +34,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   } else {
-    source $platform/setRC.tcl
+    source [file join [file dirname [info script]] .. flow scripts rc.tcl]
     estimate_parasitics -placement
   }
 

@@ -192,7 +192,7 @@ proc fanout {inst} {
 # a port input from a register. Placement parasitics are enough to name them.
 set ::clock_tree_built 1
 read_sdc $::env(ACKEE_FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 estimate_parasitics -placement
 
 set paths [dict create]

@@ -41,7 +41,7 @@ if {[catch {
     set_case_analysis 1 [get_pins -of_objects [all_registers] -filter "name == SE"]
     set_input_delay -clock core_clk 0 [get_ports scan_en]
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $project/flow/scripts/rc.tcl
   set block [ord::get_db_block]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 

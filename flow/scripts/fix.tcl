@@ -4,7 +4,7 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ACKEE_FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 # The sign-off extraction's via resistances make long nets slower than the
 # flow's own extraction does (0.32 ns against 0.06 ns at one buffer input), so
 # its parasitics of the final database are read here.
@@ -12,17 +12,18 @@ read_spef -corner slow $::env(ACKEE_FIX_SPEF)/SS.spef
 read_spef -corner fast $::env(ACKEE_FIX_SPEF)/FF.spef
 
 # BEFORE
-# The repair keeps a margin below the library's limits, which are sign-off's.
-# A database with no pin inside that margin is taken over unchanged. Clock
-# nets are left to the tree, so a clock pin inside the margin alone changes
-# nothing.
+# A database with no miss at the library's limits, which are sign-off's, is
+# taken over unchanged, because any repair costs a full pass of the router
+# over the die (about 80 minutes). A repair keeps a 5% margin. Clock nets are
+# left to the tree, so a clock pin alone changes nothing.
+set trigger 0
 set margin 5
 set slew [expr {100.0 * [sta::max_slew_check_slack_limit]}]
 set capacitance [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
-puts [format "fix: least slew slack %.1f%% and capacitance slack %.1f%% of the limit, margin %s%%" $slew $capacitance $margin]
+puts [format "fix: least slew slack %.1f%% and capacitance slack %.1f%% of the limit" $slew $capacitance]
 report_check_types -max_slew -max_capacitance -violators
 file mkdir $::env(ACKEE_FIX_RESULTS)
-if {$slew >= $margin && $capacitance >= $margin} {
+if {$slew >= $trigger && $capacitance >= $trigger} {
   close [open $::env(ACKEE_FIX_RESULTS)/unchanged w]
   exit
 }

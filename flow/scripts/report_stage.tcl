@@ -7,7 +7,7 @@ read_db $::env(FLOW_CHECK_DB)
 unset -nocomplain ::env(ACKEE_FLOW_SCAN_EN_FREE)
 if {[info exists ::env(FLOW_REPORT_TREE)]} { set ::clock_tree_built 1 }
 read_sdc $::env(PROJECT_DIR)/flow/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 # Clock wires as the clock tree step estimates them.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
