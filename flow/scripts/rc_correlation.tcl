@@ -4,7 +4,7 @@ set out $::env(RC_OUT)
 set_thread_count $::env(RC_THREADS)
 
 # LAYOUT ONLY
-# The routed wires go to DEF, from which the helper takes each net's length
+# The routed wires go to DEF, from which rc_correlation.py takes each net's length
 # by layer and its vias.
 if {$source eq "layout"} {
   read_db $database
