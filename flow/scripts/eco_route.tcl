@@ -34,15 +34,19 @@ proc eco_route {nets drc_report {attempts 3}} {
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    # The router's error names the pin only in the log, so the log is kept.
     set start [clock seconds]
-    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       puts "eco_route: attempt $attempt routed in [expr {([clock seconds] - $start) / 60}] minutes"
       return $attempt
     }
     puts "eco_route: attempt $attempt stopped after [expr {([clock seconds] - $start) / 60}] minutes: $message"
 
     # PIN WITHOUT ACCESS POINT
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![llength $pins]} {
       error "eco_route: detailed routing failed: $message"
     }
