@@ -15,8 +15,10 @@ read_spef -corner fast $::env(ACKEE_FIX_SPEF)/FF.spef
 # A database with no miss at the library's limits, which are sign-off's, is
 # taken over unchanged, because any repair costs a full pass of the router
 # over the die (about 80 minutes). A repair keeps a 5% margin. Clock nets are
-# left to the tree, so a clock pin alone changes nothing.
-set trigger 0
+# left to the tree, so a clock pin alone changes nothing. ACKEE_FIX_TRIGGER
+# (a percentage of the limit) repairs a database with pins that only come
+# near it, as in the trial of the stage's routing.
+set trigger [expr {[info exists ::env(ACKEE_FIX_TRIGGER)] ? $::env(ACKEE_FIX_TRIGGER) : 0}]
 set margin 5
 set slew [expr {100.0 * [sta::max_slew_check_slack_limit]}]
 set capacitance [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
