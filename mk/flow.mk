@@ -57,7 +57,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
-$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/final.hash $(FLOW_SCRIPT_DIR)/fix.tcl,$(FLOW_STAMPS)/final.hash))
+$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/final.hash $(addprefix $(FLOW_SCRIPT_DIR)/,fix.tcl eco_route.tcl),$(FLOW_STAMPS)/final.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
