@@ -165,3 +165,47 @@ $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
 
 .PHONY: eco2
 eco2: $(ECO2_BUILD)/final.odb
+
+# LAYOUT OF ECO 1
+# eco/eco1/layout.tcl adds the writeback hold to the routed base database in
+# the same way, from its own copy of the sources and synthesis.
+ECO1_BUILD := $(ECO_BUILD)/eco1
+ECO1_BASE ?= $(ECO_PROJECT)/build/flow/fix.odb
+ECO1_CORES ?= 6
+ECO1_ORFS = $(ORFS) WORK_HOME=$(ECO1_BUILD)/orfs FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_CORES)
+ECO1_RESULTS := $(ECO1_BUILD)/orfs/results/asap7/ackee_mdp/eco1
+
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthesis.tcl
+	mkdir -p $(ECO1_BUILD)/synth/tmp
+	cd $(ECO_PROJECT) && TMPDIR=$(ECO1_BUILD)/synth/tmp ECO_LIB=$(ECO1_BUILD)/lib \
+	  ECO_FILES="$(call eco_files,build/eco1/src/design.json)" ECO_NETLIST=$@.new \
+	  yosys -q -l $(ECO1_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
+	mv $@.new $@
+
+$(ECO1_BUILD)/layout.hash: FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch \
+	  eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
+	  flow/constraints/func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco1 layout inputs changed"; fi
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
+	rm -rf $(ECO1_BUILD)/orfs $@ $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
+	cd $(ECO_PROJECT) && ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v ECO1_PLACED=$(ECO1_BUILD)/placed.odb \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) do-6_report do-gds
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_BUILD)/final.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
+	cp $(ECO1_RESULTS)/6_final.odb $@
+
+.PHONY: eco1
+eco1: $(ECO1_BUILD)/final.odb
+
+# The legalized database alone, before the router's pass over the whole die
+.PHONY: eco1-placed
+eco1-placed: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
+	rm -rf $(ECO1_BUILD)/orfs $(ECO1_BUILD)/placed.odb
+	cd $(ECO_PROJECT) && ECO1_PLACED_ONLY=1 ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v \
+	  ECO1_PLACED=$(ECO1_BUILD)/placed.odb $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco1/layout.tcl \
+	  RUN_LOG_NAME_STEM=eco1_placed

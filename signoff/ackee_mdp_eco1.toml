@@ -15,8 +15,15 @@ gds = "build/eco1/final.gds"
 
 [frozen]
 start = "build/flow/fix.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the writeback hold is a script on the routed base database, which keeps its macros, pins, clock tree and placement and adds or moves at most 300 cells"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_slice_*.u_arbiter.loss_q$_DFF_P_", "u_slice_*.u_arbiter.wb_hold$_SDFF_PN0_",
+  "u_slice_*.u_arbiter.held_writeback$_DFF_P_", "u_slice_*.u_full_empty.wait_seen_p1$_DFF_P_"]
+reason = "the writeback hold is a script on the routed base database, which keeps its macros, pins, clock tree and placement. The four flops that the change adds to each core are new sinks on existing clock leaves, so the clock tree check lists them."
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"
