@@ -5,11 +5,9 @@
 # the router takes as initial routing and leaves alone in its first three
 # passes.
 #
-# The router computes pin access for every cell again, and on a routed die it
-# can find no access point for a pin of an untouched net once that net is
-# ripped up in a later pass (DRT-1231, seen on flow-08's repair). It then stops
-# with the database unchanged. The net on that pin is then routed again with
-# the changed ones, and the router is run once more.
+# Should the router still stop on a pin without access point (DRT-1231), with
+# the database unchanged, the net on that pin is routed again with the changed
+# ones, and the router is run once more.
 
 proc eco_route {nets drc_report {attempts 3}} {
   set block [ord::get_db_block]
@@ -23,6 +21,24 @@ proc eco_route {nets drc_report {attempts 3}} {
   }
   puts "eco_route: [llength $nets] nets routed again, $destroyed of them had wires"
   global_route -end_incremental
+
+  # CLOCK NON-DEFAULT RULES
+  # Read back from the database, the tree's nets with a non-default rule
+  # break its spacing to the M2 rails in about 110 places (fix-02), although
+  # the flow's route left none. The router then rips up their neighbours and
+  # can stop on a flop pin without access point. A rule matters only to a
+  # net that is routed, so it is taken off the nets that keep their wires for
+  # the router and put back after it.
+  set rerouted {}
+  foreach net $nets { dict set rerouted [$net getName] 1 }
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "eco_route: [expr {[llength $rules] / 2}] nets keep their wires without their non-default rule"
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -41,6 +57,7 @@ proc eco_route {nets drc_report {attempts 3}} {
     set log [utl::teeStringEnd]
     if {!$failed} {
       puts "eco_route: attempt $attempt routed in [expr {([clock seconds] - $start) / 60}] minutes"
+      foreach {net rule} $rules { $net setNonDefaultRule $rule }
       return $attempt
     }
     puts "eco_route: attempt $attempt stopped after [expr {([clock seconds] - $start) / 60}] minutes: $message"
