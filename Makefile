@@ -19,7 +19,8 @@ help:
 	@echo "make scan-shift     scan shift simulation through every chain"
 	@echo "make check-targets  targets that the sign-off command does not measure"
 	@echo "make model          the two protocol models (outside CI)"
-	@echo "make signoff        every stage to GDS, then the whole sign-off and the project's own checks"
+	@echo "make signoff        every stage to GDS and both late changes, then the whole sign-off and the"
+	@echo "                    project's own checks on each revision (signoff-base, signoff-eco1, signoff-eco2: one)"
 	@echo "                    (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
 	@echo "make views          hand-off views of the final database in build/views"
 	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on)"
@@ -37,11 +38,25 @@ early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
 
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: fix
+# The base revision, then each late change laid out on the base database.
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+signoff_checks = \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) || status=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) || status=1;
+
+signoff: fix eco1 eco2
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_BUILD)/fix.odb || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_BUILD)/fix.odb || status=1; \
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(FLOW_BUILD)/fix.odb || status=1; \
+	$(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb) \
+	$(call signoff_checks,ackee_mdp_eco1,$(ECO_BUILD)/eco1/final.odb) \
+	$(call signoff_checks,ackee_mdp_eco2,$(ECO_BUILD)/eco2/final.odb) \
 	exit $$status
+
+.PHONY: signoff-base signoff-eco1 signoff-eco2
+signoff-base: fix
+	status=0; $(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb) exit $$status
+
+signoff-eco1 signoff-eco2: signoff-%: %
+	status=0; $(call signoff_checks,ackee_mdp_$*,$(ECO_BUILD)/$*/final.odb) exit $$status
