@@ -149,8 +149,8 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthes
 $(ECO2_BUILD)/layout.hash: FORCE
 	@mkdir -p $(@D)
 	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch \
-	  eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
-	  flow/constraints/func.sdc > $@.new
+	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/rc.tcl \
+	  flow/scripts/eco_route.tcl flow/constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 layout inputs changed"; fi
 
 $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v

@@ -7,7 +7,11 @@ read_db $::env(ECO2_BASE)
 set ::clock_tree_built 1
 read_sdc $::env(ACKEE_FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -25,82 +29,8 @@ source $::env(PROJECT_DIR)/flow/scripts/route.tcl
 global_route -start_incremental
 
 # QUERIES
-proc eco_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  utl::error FLW 941 "net [$net getName] has no driver"
-}
-
-proc eco_port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    utl::error FLW 942 "no port $name"
-  }
-  return [$bterm getNet]
-}
-
-# Net behind an input port's buffer
-proc eco_input_net {name} {
-  set loads [[eco_port_net $name] getITerms]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    utl::error FLW 943 "input $name does not enter a single buffer"
-  }
-  return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-}
-
-# Input pin of an output port's buffer
-proc eco_output_pin {name} {
-  set buffer [[eco_driver [eco_port_net $name]] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    utl::error FLW 944 "output $name has no buffer"
-  }
-  return [$buffer findITerm A]
-}
-
-# Registers by RTL name, with the yosys suffix and escapes taken off
-proc eco_register_name {name} {
-  regsub {\$_.*$} $name {} name
-  return [string map {\\ {}} $name]
-}
-
-array set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set registers([eco_register_name [$inst getName]]) $inst
-  }
-}
-
-proc eco_qn {register} {
-  global registers
-  if {![info exists registers($register)]} {
-    utl::error FLW 945 "no register $register in the base database"
-  }
-  return [[$registers($register) findITerm QN] getNet]
-}
-
-# Clock port behind a net, through buffers and inverters only, so that a
-# gated leaf gives none.
-array set clock_ports {}
-proc eco_clock_port {net} {
-  global clock_ports
-  set name [$net getName]
-  if {[info exists clock_ports($name)]} { return $clock_ports($name) }
-  set port ""
-  set current $net
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set bterms [$current getBTerms]
-    if {[llength $bterms]} {
-      set port [[lindex $bterms 0] getName]
-      break
-    }
-    set inst [[eco_driver $current] getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
-    set current [[$inst findITerm A] getNet]
-  }
-  set clock_ports($name) $port
-  return $port
-}
+source $::env(PROJECT_DIR)/eco/eco_lib.tcl
+array set registers [eco_registers]
 
 # NEW CELLS
 # Register names and clocks come from the synthesis of the changed RTL, so
@@ -254,11 +184,6 @@ puts "eco2: [llength $new_flops] flops and [llength $new_gates] gates added"
 array set place {}
 array set is_new {}
 foreach inst $new_cells { set is_new($inst) 1 }
-proc eco_centre {inst} {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
-}
 foreach inst [$block getInsts] {
   if {![info exists is_new($inst)]} { set place($inst) [eco_centre $inst] }
 }
@@ -333,11 +258,6 @@ foreach inst $new_cells {
 # CLOCK LEAVES
 # A new flop joins the leaf of the nearest flop on an ungated branch of its
 # clock, taken from its own unit where that has flops already.
-proc eco_distance {a b} {
-  lassign [eco_centre $a] ax ay
-  lassign [eco_centre $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
 foreach inst $new_flops {
   set name [eco_register_name [$inst getName]]
   set unit_prefix [lindex [split $name .] 0].
