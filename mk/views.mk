@@ -1,11 +1,30 @@
 # HAND-OFF VIEWS
-# make -j4 views VIEWS_DB=... VIEWS_GDS=... writes the views of any routed database.
+# make -j4 views REVISION=base|eco1|eco2 writes the views of a revision's routed
+# database into build/views/REVISION. VIEWS_DB and VIEWS_GDS name another database.
 VIEWS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEWS_DB ?= build/flow/fix.odb
-VIEWS_GDS ?= build/flow/fix.gds
-VIEWS_OUT := $(VIEWS_PROJECT)/build/views
-VIEWS_WORK := $(VIEWS_PROJECT)/build/views_work
+REVISION ?= base
+VIEWS_REVISIONS := base eco1 eco2
+ifeq ($(filter $(REVISION),$(VIEWS_REVISIONS)),)
+$(error REVISION=$(REVISION) is none of $(VIEWS_REVISIONS))
+endif
+
+VIEWS_DB_base := build/flow/fix.odb
+VIEWS_GDS_base := build/flow/fix.gds
+VIEWS_CONFIG_base := signoff/ackee_mdp.toml
+VIEWS_DB_eco1 := build/eco1/final.odb
+VIEWS_GDS_eco1 := build/eco1/final.gds
+VIEWS_CONFIG_eco1 := signoff/ackee_mdp_eco1.toml
+VIEWS_DB_eco2 := build/eco2/final.odb
+VIEWS_GDS_eco2 := build/eco2/final.gds
+VIEWS_CONFIG_eco2 := signoff/ackee_mdp_eco2.toml
+
+VIEWS_DB ?= $(VIEWS_DB_$(REVISION))
+VIEWS_GDS ?= $(VIEWS_GDS_$(REVISION))
+VIEWS_CONFIG ?= $(VIEWS_CONFIG_$(REVISION))
+VIEWS_OUT := $(VIEWS_PROJECT)/build/views/$(REVISION)
+VIEWS_WORK := $(VIEWS_PROJECT)/build/views_work/$(REVISION)
 VIEWS_STAMPS := $(VIEWS_WORK)/stamps
+VIEWS_COMMITTED := $(VIEWS_PROJECT)/views/$(REVISION)
 VIEWS_CORNERS ?= slow fast typical
 VIEWS_THREADS ?= 1
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,6 +36,10 @@ views_path = $(abspath $(if $(filter /%,$(1)),$(1),$(VIEWS_PROJECT)/$(1)))
 VIEWS_DB_FILE = $(call views_path,$(VIEWS_DB))
 VIEWS_GDS_FILE = $(call views_path,$(VIEWS_GDS))
 
+# The committed views must equal the built ones byte for byte, so their header
+# names the database relative to the project and carries no date.
+VIEWS_ORIGIN = make views REVISION=$(REVISION) from $(patsubst $(VIEWS_PROJECT)/%,%,$(VIEWS_DB_FILE))
+
 # Liberty and extraction rules are taken from the flow's own settings.
 VIEWS_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(VIEWS_PROJECT)/flow/config.mk \
   PROJECT_DIR=$(VIEWS_PROJECT) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=base
@@ -26,10 +49,11 @@ VIEWS_LIBERTY_fast = FAST_LIB_FILES
 # The flow times no typical corner, so the kit's TT list and the macro's view are named here.
 VIEWS_LIBERTY_typical = TC_NLDM_LIB_FILES MACRO_LIB
 
-VIEWS_FILES = $(addprefix $(VIEWS_OUT)/ackee_mdp,.gds .lef .v _pg.v _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+VIEWS_SMALL = ackee_mdp.lef ackee_mdp_func.sdc ackee_mdp_shift.sdc $(foreach corner,$(VIEWS_CORNERS),ackee_mdp_$(corner).lib)
+VIEWS_FILES = $(addprefix $(VIEWS_OUT)/,$(VIEWS_SMALL)) \
+  $(addprefix $(VIEWS_OUT)/ackee_mdp,.gds .v _pg.v $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
 
-.PHONY: views check-views check-views-cases FORCE
+.PHONY: views check-views check-views-cases views-commit views-timing FORCE
 FORCE:
 
 views: $(VIEWS_FILES)
@@ -41,22 +65,20 @@ define views_stamp
 $(VIEWS_STAMPS)/$(1).hash: FORCE
 	@mkdir -p $$(@D)
 	@test -f $(2) || { echo "views: no input at $(2)"; exit 1; }
-	@{ cd $(VIEWS_PROJECT) && sha256sum $(2) $(3); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "views: $(1) inputs changed"; fi
+	@new=$$@.$$$$$$$$; { cd $(VIEWS_PROJECT) && sha256sum $(2) $(3); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "views: $(1) inputs changed"; fi
 endef
 
 $(eval $(call views_stamp,gds,$$(VIEWS_GDS_FILE)))
 $(eval $(call views_stamp,physical,$$(VIEWS_DB_FILE),flow/scripts/views_physical.tcl))
-$(eval $(call views_stamp,corner,$$(VIEWS_DB_FILE),flow/scripts/views_corner.tcl flow/constraints/func.sdc))
+$(eval $(call views_stamp,corner,$$(VIEWS_DB_FILE),flow/scripts/views_corner.tcl))
+$(eval $(call views_stamp,sdc_func,$$(VIEWS_DB_FILE),flow/scripts/views_sdc.tcl scripts/views_sdc.py flow/constraints/func.sdc))
+$(eval $(call views_stamp,sdc_shift,$$(VIEWS_DB_FILE),flow/scripts/views_sdc.tcl scripts/views_sdc.py flow/constraints/shift.sdc))
 
-# GDS AND CONSTRAINTS
+# GDS
 $(VIEWS_OUT)/ackee_mdp.gds: $(VIEWS_STAMPS)/gds.hash
 	@mkdir -p $(@D)
 	cp $(VIEWS_GDS_FILE) $@
-
-$(VIEWS_OUT)/ackee_mdp_%.sdc: $(VIEWS_PROJECT)/flow/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # ABSTRACT AND NETLISTS
 $(VIEWS_OUT)/ackee_mdp.lef $(VIEWS_OUT)/ackee_mdp.v $(VIEWS_OUT)/ackee_mdp_pg.v &: $(VIEWS_STAMPS)/physical.hash
@@ -65,16 +87,23 @@ $(VIEWS_OUT)/ackee_mdp.lef $(VIEWS_OUT)/ackee_mdp.v $(VIEWS_OUT)/ackee_mdp_pg.v 
 	  VIEWS_NETLIST=$(VIEWS_WORK)/physical/ackee_mdp.v VIEWS_POWER_NETLIST=$(VIEWS_WORK)/physical/ackee_mdp_pg.v \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_physical.tcl \
 	  > $(VIEWS_WORK)/physical.log 2>&1 || { tail -20 $(VIEWS_WORK)/physical.log; exit 1; }
-	mv $(VIEWS_WORK)/physical/ackee_mdp.lef $(VIEWS_WORK)/physical/ackee_mdp.v $(VIEWS_WORK)/physical/ackee_mdp_pg.v $(VIEWS_OUT)/
+	{ echo "# Generated by $(VIEWS_ORIGIN). Do not edit."; cat $(VIEWS_WORK)/physical/ackee_mdp.lef; } > $(VIEWS_OUT)/ackee_mdp.lef
+	mv $(VIEWS_WORK)/physical/ackee_mdp.v $(VIEWS_WORK)/physical/ackee_mdp_pg.v $(VIEWS_OUT)/
 
 # TIMING MODELS AND PARASITICS
 # One OpenROAD session a corner. The model's SDC is the functional one without
 # port drivers and loads. write_timing_model counts a clock port's driving cell
 # into every arc, and a port load that was timed in the session before the model
 # stayed in every input capacitance (+5 fF) and clock-to-output arc (+15 ps).
-$(VIEWS_WORK)/func_model.sdc: $(VIEWS_PROJECT)/flow/constraints/func.sdc
+# scan_en is left free so that it gets its setup and hold arcs. On flow-09 that
+# changed no other arc of the fast model.
+# The file is replaced only when its content changes, since the models follow it.
+$(VIEWS_WORK)/func_model.sdc: FORCE
 	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
+	@grep -v -e '^set_driving_cell' -e '^set_load' -e '^ *set_case_analysis 0 \[get_ports scan_en\]' \
+	  $(VIEWS_PROJECT)/flow/constraints/func.sdc > $@.$$$$; \
+	if grep -q 'set_case_analysis.*scan_en' $@.$$$$; then echo "views: scan_en is still held in $@"; exit 1; fi; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; echo "views: model SDC changed"; fi
 
 $(VIEWS_OUT)/ackee_mdp_%.lib $(VIEWS_OUT)/ackee_mdp_%.spef: $(VIEWS_STAMPS)/corner.hash $(VIEWS_WORK)/func_model.sdc
 	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)/$*
@@ -85,19 +114,48 @@ $(VIEWS_OUT)/ackee_mdp_%.lib $(VIEWS_OUT)/ackee_mdp_%.spef: $(VIEWS_STAMPS)/corn
 	  VIEWS_SPEF=$(VIEWS_WORK)/$*/ackee_mdp_$*.spef VIEWS_MODEL=$(VIEWS_WORK)/$*/ackee_mdp_$*.lib \
 	  $(OPENROAD_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_corner.tcl \
 	  > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
-	mv $(VIEWS_WORK)/$*/ackee_mdp_$*.lib $(VIEWS_WORK)/$*/ackee_mdp_$*.spef $(VIEWS_OUT)/
+	{ echo "/* Generated by $(VIEWS_ORIGIN). Do not edit. */"; cat $(VIEWS_WORK)/$*/ackee_mdp_$*.lib; } > $(VIEWS_OUT)/ackee_mdp_$*.lib
+	mv $(VIEWS_WORK)/$*/ackee_mdp_$*.spef $(VIEWS_OUT)/
+
+# CONSTRAINTS
+# The block's SDC sources the sign-off tool's helper for its reference pins.
+# The delivered SDC has them written out, found on the routed database with
+# every corner loaded.
+$(VIEWS_OUT)/ackee_mdp_%.sdc: $(VIEWS_STAMPS)/sdc_%.hash $(VIEWS_OUT)/ackee_mdp_slow.spef
+	@mkdir -p $(VIEWS_WORK)
+	cd $(VIEWS_PROJECT) && VIEWS_DB=$(VIEWS_DB_FILE) VIEWS_SPEF=$(VIEWS_OUT)/ackee_mdp_slow.spef \
+	  VIEWS_LIBERTY_SLOW="$(call views_setting,$(VIEWS_LIBERTY_slow))" \
+	  VIEWS_LIBERTY_TYPICAL="$(call views_setting,$(VIEWS_LIBERTY_typical))" \
+	  VIEWS_LIBERTY_FAST="$(call views_setting,$(VIEWS_LIBERTY_fast))" \
+	  VIEWS_SOURCE_SDC=flow/constraints/$*.sdc $(if $(filter func,$*),VIEWS_MACRO_PORTS=1) \
+	  $(OPENROAD_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_sdc.tcl \
+	  > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+	cd $(VIEWS_PROJECT) && $(VIEWS_PYTHON) scripts/views_sdc.py --source flow/constraints/$*.sdc \
+	  --references $(VIEWS_WORK)/sdc_$*.log --generated-by "$(VIEWS_ORIGIN)" --out $@
+
+# COMMITTED VIEWS
+# The small views are committed for each revision, and sign-off's rebuilt
+# check compares them with a fresh build.
+views-commit: $(addprefix $(VIEWS_OUT)/,$(VIEWS_SMALL))
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
+
+# PORT TIMING
+views-timing: $(addprefix $(VIEWS_OUT)/ackee_mdp_,$(addsuffix .lib,$(VIEWS_CORNERS)) func.sdc)
+	cd $(VIEWS_PROJECT) && $(VIEWS_PYTHON) scripts/views_timing.py --views $(VIEWS_OUT) \
+	  --corners "$(VIEWS_CORNERS)" --macro-ports $(VIEWS_WORK)/sdc_func.log
 
 # QA OF THE VIEWS
 VIEWS_CHECK = cd $(VIEWS_PROJECT) && $(VIEWS_PYTHON) scripts/check_views.py --database $(VIEWS_DB_FILE) \
-  --config signoff/ackee_mdp.toml --corners "$(VIEWS_CORNERS)" --liberty "$(call views_setting,$(VIEWS_LIBERTY_slow))" \
+  --config $(VIEWS_CONFIG) --corners "$(VIEWS_CORNERS)" --liberty "$(call views_setting,$(VIEWS_LIBERTY_slow))" \
   --openroad $(OPENROAD_EXE) --sta $(VIEWS_STA)
 
 check-views: views
 	set -o pipefail; $(VIEWS_CHECK) --views $(VIEWS_OUT) --work $(VIEWS_WORK)/check 2>&1 | tee $(VIEWS_WORK)/check_views.log
 
 # BAD INPUTS
-# Each case spoils one view in a copy of build/views (links but for that file),
-# and passes only when the check fails on the line that the case is about.
+# Each case spoils one view in a copy of the revision's views (links but for
+# that file), and passes only when the check fails on the line that the case is about.
 VIEWS_CASES := $(VIEWS_WORK)/cases
 
 define views_case
@@ -122,5 +180,7 @@ check-views-cases: views $(VIEWS_WORK)/func_model.sdc
 	$(call views_case,fast_from_slow,fast worst clock-to-output)
 	$(call views_case,several_corners,fast worst clock-to-output)
 	$(call views_case,liberty_no_clock,Liberty typical: clock pins)
-	$(call views_case,sdc_unknown_port,SDC func)
+	$(call views_case,scan_en_no_arc,Liberty slow: setup and hold on every input)
+	$(call views_case,sdc_unknown_port,SDC func: names)
+	$(call views_case,sdc_helper,SDC func: self-contained)
 	$(call views_case,spef_missing,views present)

@@ -13,7 +13,6 @@ SUPPLY_LAYER = "M9"
 PORT_LOAD = 5.0           # fF, the SDC's port load, where clock-to-output is read
 FAST_RATIO_LIMIT = 0.8    # fast over slow worst clock-to-output
 TOLERANCE = 0.001         # um
-HELD_INPUTS = {"scan_en"}  # case analysis in the functional SDC, so no arc
 SESSION_TIMEOUT = 900     # s
 GDS_METALS = {(19, 0): "M1", (20, 0): "M2", **{(10 * n, 0): f"M{n}" for n in range(3, 10)}}
 HERE = Path(__file__).resolve().parent
@@ -72,7 +71,7 @@ def read_lef(path):
     target = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.replace(";", " ").split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         keyword = words[0]
         if keyword not in LEF_KEYWORDS and not keyword.startswith("ANTENNA"):
@@ -359,6 +358,14 @@ def check_gds(views, die, lef):
           + (f", none on {' '.join(open_layers)}" if open_layers else ""))
 
 
+def check_self_contained(views, mode):
+    # The delivered SDC must read without the sign-off tool or the flow's settings.
+    text = (views / f"{DESIGN}_{mode}.sdc").read_text()
+    needs = sorted({match.group(0) for match in re.finditer(
+        r"\bsource\b|at_mean_arrival|mean_clock_arrival|::env\(|clock_tree_built|/opt/\S*", text)})
+    judge(not needs, f"SDC {mode}: self-contained" + (f", needs {' '.join(needs)}" if needs else ""))
+
+
 def check_constraints(mode, session_result, ports):
     code, problems, clocks = session_result
     judge(code == 0 and not problems and clocks,
@@ -386,7 +393,7 @@ def check_liberty(corner, pins, ports, supplies, clock_ports, exempt):
 
     bare = []
     for name, kind in ports.items():
-        if name in (clock_ports or ()) or name in HELD_INPUTS or any(re.fullmatch(item, name) for item in exempt):
+        if name in (clock_ports or ()) or any(re.fullmatch(item, name) for item in exempt):
             continue
         types = {timing["attrs"].get("timing_type") for timing in pins.get(name, {"groups": []})["groups"]
                  if timing["type"] == "timing"}
@@ -395,8 +402,8 @@ def check_liberty(corner, pins, ports, supplies, clock_ports, exempt):
         if kind == "output" and not types & {"rising_edge", "falling_edge"}:
             bare.append(name)
     judge(clock_ports is not None and not bare,
-          f"Liberty {corner}: setup and hold on every input, clock-to-output on every output, but for clocks, "
-          f"{' '.join(sorted(HELD_INPUTS))} and the {len(exempt)} unread or constant names of the sign-off configuration"
+          f"Liberty {corner}: setup and hold on every input, clock-to-output on every output, but for clocks "
+          f"and the {len(exempt)} unread or constant names of the sign-off configuration"
           + (f"; none on {' '.join(bare[:5])}" + (f" and {len(bare) - 5} more" if len(bare) > 5 else "") if bare else ""))
 
     outputs = clock_to_output(pins)
@@ -503,6 +510,7 @@ def main():
                 continue
             if netlist:
                 check_constraints(mode, result, netlist[0])
+            run_check(f"SDC {mode}: self-contained", check_self_contained, views, mode)
             if mode == "func" and result[0] == 0:
                 clock_ports = set(result[2].values())
 
