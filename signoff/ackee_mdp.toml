@@ -89,3 +89,16 @@ reason = "the status snapshot is held in the core domain and copied only while t
 
 [power]
 workload = "test=workload"
+
+# Small hand-off views, committed by make views-commit REVISION=base and built again by make views REVISION=base
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/views/base/*.sdc"

@@ -103,3 +103,16 @@ plusargs = ["+test=writeback_hold"]
 
 [power]
 workload = "test=workload"
+
+# Small hand-off views, committed by make views-commit REVISION=eco1 and built again by make views REVISION=eco1
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/views/eco1/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/views/eco1/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/views/eco1/*.sdc"

@@ -125,3 +125,16 @@ plusargs = ["+test=stall_status"]
 
 [power]
 workload = "test=workload"
+
+# Small hand-off views, committed by make views-commit REVISION=eco2 and built again by make views REVISION=eco2
+[[rebuilt]]
+committed = "views/eco2/*.lef"
+built = "build/views/eco2/*.lef"
+
+[[rebuilt]]
+committed = "views/eco2/*.lib"
+built = "build/views/eco2/*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/*.sdc"
+built = "build/views/eco2/*.sdc"
