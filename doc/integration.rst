@@ -1,40 +1,93 @@
 Integration notes
 =================
 
-Ackee-MDP is delivered as a hard block for the cluster top, in a base revision and two late-change revisions that share one footprint and one pin map. This note lists what the cluster must provide and what it may rely on. The port behaviour is in the interface note.
+Ackee-MDP is delivered as a hard block for the cluster top, in a base revision and two late-change revisions that share one footprint and one pin map. This note lists what the cluster must provide and what it may rely on in each revision. The port behaviour is in the interface note.
+
+Revisions
+---------
+
+Each revision is a routed database with its GDS, and its views are built from those two files and the block's SDC. The late changes are scripts on the routed base database, so the footprint, the pins and the clock tree are the same in all three.
+
+.. list-table:: Revisions and their sources
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Revision
+     - Database and GDS
+     - Sign-off configuration
+     - Function
+   * - ``base``
+     - ``build/flow/fix.odb``, ``fix.gds``
+     - ``signoff/ackee_mdp.toml``
+     - As in the interface note, ``coreN_wb_hold`` tied low, ``STALL`` reads as zero
+   * - ``eco1``
+     - ``build/eco1/final.odb``, ``final.gds``
+     - ``signoff/ackee_mdp_eco1.toml``
+     - Writeback hold (ECO 1)
+   * - ``eco2``
+     - ``build/eco2/final.odb``, ``final.gds``
+     - ``signoff/ackee_mdp_eco2.toml``
+     - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
+
+At the time of writing the base views come from flow-09's database, which the final base run will replace, and neither late change has a routed database yet. The ECO views are built and committed with the same commands once their databases exist.
 
 Views
 -----
 
-``make views`` builds the hand-off views of a revision from its routed database into ``build/views/``. The database and the GDS are ``build/flow/final.odb`` and ``build/flow/final.gds`` unless ``VIEWS_DB`` and ``VIEWS_GDS`` name others, and the views are built again whenever the content of either changes. With ``-j4`` the build takes about two minutes.
+The views of a revision are built, checked and committed with these commands:
 
-.. list-table:: Hand-off views
+.. code-block:: sh
+
+   make -j2 views REVISION=base          # build/views/base/
+   make check-views REVISION=base
+   make check-views-cases                # spoiled copies of the base views
+   make views-commit REVISION=base       # small views into views/base/
+   make views-timing REVISION=base       # port timing from the Liberty models
+
+``REVISION`` is ``base`` (the default), ``eco1`` or ``eco2``, and ``VIEWS_DB`` and ``VIEWS_GDS`` still name another database. The views are built again whenever the content of the database, the GDS, the SDC or a script that writes them changes. With two jobs the build of the base views took 7 minutes.
+
+.. list-table:: Hand-off views of one revision
    :header-rows: 1
-   :widths: 30 38 32
+   :widths: 30 34 26 10
 
    * - File
      - Use
      - Written by
+     - Committed
    * - ``ackee_mdp.gds``
      - Layout with the macros as black boxes (the register-file macro has no drawn layout in the kit)
-     - The flow's merged GDS, copied
+     - The revision's GDS, copied
+     - no
    * - ``ackee_mdp.lef``
      - Abstract for the cluster floorplan
      - ``write_abstract_lef -bloat_occupied_layers``
+     - yes
    * - ``ackee_mdp.v``, ``ackee_mdp_pg.v``
      - Final netlist with scan, without and with the supply ports
      - ``write_verilog``, fill, decap and tap cells left out
-   * - ``ackee_mdp_slow.lib``, ``ackee_mdp_typical.lib``, ``ackee_mdp_fast.lib``
+     - no
+   * - ``ackee_mdp_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Timing model of the block, one corner per file
      - ``write_timing_model``
-   * - ``ackee_mdp_slow.spef``, ``ackee_mdp_typical.spef``, ``ackee_mdp_fast.spef``
+     - yes
+   * - ``ackee_mdp_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Parasitics of the block
      - ``extract_parasitics``
+     - no
    * - ``ackee_mdp_func.sdc``, ``ackee_mdp_shift.sdc``
-     - The functional and scan-shift constraints of the block
-     - ``flow/constraints/func.sdc`` and ``shift.sdc``, copied
+     - The block's functional and scan-shift constraints, self-contained
+     - ``scripts/views_sdc.py`` from ``flow/constraints/``
+     - yes
+
+The committed files are in ``views/REVISION/``. Each starts with a comment that names the make command and the database it was built from, and sign-off's ``rebuilt`` check compares them with a fresh build of the same revision (LEF and SDC byte for byte, Liberty within 1% or 0.5 ps). After a new database, the views are built and committed again with the commands above.
+
+Abstract and netlists
+~~~~~~~~~~~~~~~~~~~~~
 
 The abstract and both netlists come from one OpenROAD session on the database. The abstract has every signal pin on the layer that the layout puts it on and the supply pins ``VDD`` and ``VSS`` on M9. Every layer that holds a shape, M1 to M9 included, is obstructed over the extent of the block's shapes.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each corner is written in an OpenROAD session of its own, in which only that corner's Liberty is loaded. With the slow and the fast corner in one session, the fast model was given the slow corner's clock-to-output, which would hide hold misses at the top.
 
@@ -54,41 +107,204 @@ Each corner is written in an OpenROAD session of its own, in which only that cor
      - FF, LVT, RVT and SLVT (the flow's ``FAST_LIB_FILES``)
      - 0.77 V, 0 C
 
-The register-file macro has only a typical view, and it is loaded at every corner, as in the flow. Each session extracts the routed database with the kit's extraction rules (``rcx_patterns.rules``, as the flow's final report does), writes the SPEF and reads it back. ASAP7 has one set of rules, so the three SPEF files hold the same RC.
+The register-file macro has only a typical view, and it is loaded at every corner, as in the flow. Each session extracts the routed database with the kit's extraction rules (``rcx_patterns.rules``), writes the SPEF and reads it back. ASAP7 has one set of rules, so the three SPEF files hold the same RC.
 
-The models are written from the functional SDC with its ``set_driving_cell`` and ``set_load`` lines removed. ``write_timing_model`` counts a clock port's driving cell into every arc, and a port load that had been timed in the session stayed in the model's pin capacitances and clock-to-output arcs. Note the following about the models:
+The models are written from the functional SDC with its ``set_driving_cell`` and ``set_load`` lines removed, because ``write_timing_model`` counts a clock port's driving cell into every arc, and a port load that had been timed in the session stayed in the model's pin capacitances and clock-to-output arcs. Note the following about the models:
 
 * The clock-to-output, setup and hold arcs include the block's clock tree. The tree's insertion delay is given on ``core_clk`` and ``fabric_clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``.
-* The models carry no OCV derate, because ``write_timing_model`` leaves the SDC's derates out. The top applies its own derates to the block's arcs.
-* ``scan_en`` has no arc, because the functional SDC holds it low. The unread AHB inputs and the constant outputs have no arc either.
 * ``VDD`` and ``VSS`` appear as plain input pins, as ``write_timing_model`` writes them.
+* ``scan_en`` is left free while the models are written, although the functional SDC holds it low, so that it has setup and hold arcs to both clocks. On flow-09's database this changed no other arc of the fast model. Its setup arc is longer than the core period, because the flow leaves its setup unrepaired. It changes only while the 10 ns shift clock runs.
+* The unread AHB inputs and the constant outputs have no arc, and neither has ``coreN_wb_hold`` in the base and ECO 2 revisions.
 
-The SDC files are the block's constraints as sign-off reads them. They source the sign-off tool's ``sdc.tcl``, because the port budgets count from the mean clock arrival at the block's registers.
+Constraints
+~~~~~~~~~~~
 
-``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's, and both SDC files must name only ports and pins of the netlist. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
+The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the port budgets count from the mean clock arrival at the block's registers, and the helper finds the register clock pin nearest that mean once the tree is built. The delivered SDC files need no such file. ``make views`` loads the slow, typical and fast corners together on the routed database with its SPEF, reads the block's SDC, and writes it again with the helper's choice as a plain ``-reference_pin``, with the clocks propagated and with the flow's own branches resolved as at sign-off (``scan_en`` held low in the functional mode and high in the shift mode). The header of each file names the two reference pins and how far each lies from the mean arrival.
+
+.. list-table:: Reference pins of the base views (flow-09's database)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - From the mean, worst corner
+   * - func
+     - ``core_clk``
+     - ``u_slice_4.u_arbiter.write_data[25]$_DFF_P_/CLK``
+     - 0.1 ps
+   * - func, shift
+     - ``fabric_clk``
+     - ``u_ahb.status_q[16]$_DFFE_PP_/CLK``
+     - 0.2 ps
+   * - shift
+     - ``core_clk``
+     - ``u_slice_1.u_full_empty.full_q[42]$_SDFF_PN1_/CLK``
+     - 0.3 ps
+
+Sign-off chooses the pin in a session for each corner, so its pin can differ from the delivered one. Both lie within 0.3 ps of the mean, so the budgets agree within about half a picosecond.
+
+Checks
+~~~~~~
+
+``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's. Both SDC files must name only ports and pins of the netlist, and neither may source a file, call the helper or read the flow's settings. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
+
+On flow-09's database the base views pass all 30 lines of ``make check-views``, each of the 11 cases fails on its own line, and the committed base views pass sign-off's ``rebuilt`` check (``signoff run signoff/ackee_mdp.toml --only rebuilt``, 6 of 6 files). With a spoiled LEF and a slow model whose insertion delay was raised by 30 ps, that check failed on both files.
+
+Port timing
+-----------
+
+The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on flow-09's database. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
+
+.. list-table:: Port timing of the base revision in ps (slow / typical / fast)
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Ports
+     - Clock
+     - Setup / clock-to-output
+     - Hold
+   * - Read requests (``rd*_valid``, ``rd*_addr``)
+     - ``core_clk``
+     - -217 / -183 / -158
+     - 303 / 238 / 203
+   * - Read results (``rd*_data``, ``rd*_not_ready``)
+     - ``core_clk``
+     - 505-595 / 374-434 / 299-342
+     -
+   * - Writebacks and waits
+     - ``core_clk``
+     - -194 / -166 / -145
+     - 325 / 249 / 208
+   * - Message beats (``msg_valid``, ``msg_header``, ``msg_words``)
+     - ``core_clk``
+     - -193 / -169 / -150
+     - 297 / 238 / 204
+   * - Credits (``msg_credit``)
+     - ``core_clk``
+     - 518-554 / 387-411 / 310-329
+     -
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 80 / 97 / 114
+     - 263 / 202 / 171
+   * - AHB inputs
+     - ``fabric_clk``
+     - 55 / 26 / 11
+     - 46 / 48 / 48
+   * - AHB outputs
+     - ``fabric_clk``
+     - 242-825 / 180-588 / 144-464
+     -
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 80 / 45 / 26
+     - 50 / 47 / 47
+   * - ``scan_en``
+     - both
+     - 4055 / 2953 / 2473
+     - 321 / 241 / 197
+   * - ``scan_in[0:14]``
+     - ``core_clk``
+     - -154 / -106 / -82
+     - 347 / 261 / 214
+   * - ``scan_out[0:14]``
+     - ``core_clk``
+     - 543-757 / 400-560 / 319-448
+     -
+   * - ``scan_in[15]``
+     - ``fabric_clk``
+     - -10 / -20 / -25
+     - 43 / 46 / 46
+   * - ``scan_out[15]``
+     - ``fabric_clk``
+     - 399-400 / 295-300 / 235-241
+     -
+
+.. list-table:: Clock insertion delay of the base revision in ps (min-max)
+   :header-rows: 1
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 341-447 (estimate)
+     - 256-335
+     - 205-273 (estimate)
+   * - ``fabric_clk``
+     - 97-129
+     - 75-104
+     - 63-90
+
+No port arc passes through a register-file macro: the only port with a path to a macro pin is ``core_clk``, and no output is driven from one. The macros' clock pins are sinks of the ``core_clk`` tree and load it with the typical view's pin capacitance at every corner, so the slow and fast ``core_clk`` insertion delays are estimates. Every other figure above rests on the cell libraries of its own corner.
+
+The core ports leave a window of 86 to 131 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
+
+Tables for ECO 1 and ECO 2 are added from ``make views-timing REVISION=eco1`` and ``REVISION=eco2`` once their databases exist. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc.
+
+Models and what they leave out
+------------------------------
+
+* The models carry no OCV derate, because ``write_timing_model`` moves the SDC's derates aside while it writes. The cluster must apply its own derates to the block's arcs. The block's sign-off uses 5% early and late on cells and nets, and 10% on the register-file macro.
+* The shift mode has no model of its own. At the tester's 10 ns shift clock the cluster can time shift from the netlist, the SPEF and ``ackee_mdp_shift.sdc``.
 
 Rules for the cluster
 ---------------------
 
+Resets
+~~~~~~
+
+* Both resets are synchronous and active low. They are timed as inputs of their own clock and must come from a register of that clock.
+* ``core_rst_n`` is budgeted 400 ps after the clock edge at the block's reference pin, and ``fabric_rst_n`` 1250 ps.
+* ``fabric_rst_n`` must be held for at least two ``fabric_clk`` cycles, so that the status handshake restarts cleanly.
 * The dispatcher clears every credit that it holds for the cluster whenever ``core_rst_n`` is asserted, because the block issues its initial credits again after a core reset.
 * The cores' threads are reset with ``core_rst_n``. A thread must not wait across a core reset, because the reset marks every argument register full.
+
+Link and test
+~~~~~~~~~~~~~
+
 * The dispatcher may use a returned credit from the cycle after the ``msg_credit`` pulse.
-* ``fabric_rst_n`` must be held for at least two ``fabric_clk`` cycles, so that the status handshake restarts cleanly.
-* Both resets are synchronous. They are timed as inputs of their own clock and must come from a register of that clock.
 * ``scan_en`` is held low in functional mode. It is also the test enable of every clock gate.
-* ``coreN_wb_hold`` is low in the base revision. A core that is built for the first late change must keep its writeback stage while the hold is high.
+
+ECO 1, writeback hold
+~~~~~~~~~~~~~~~~~~~~~
+
+``coreN_wb_hold`` is low in the base and ECO 2 revisions. With ECO 1, a core that sees it high must do the following:
+
+* keep the writeback and the wait of that cycle and present them again in the next cycle, because the block ignores ``wb_valid`` and ``wait_valid`` in a hold cycle;
+* replay every read that returns not-ready, which in a hold cycle includes a read of the held writeback's register and of a0-a7 of the held wait's thread.
+
+This contract waits on the core team's approval. The ECO 1 revision must not go into a cluster whose cores do not honour it, because a writeback or wait presented in a hold cycle and not presented again is lost.
+
+ECO 2, stall status
+~~~~~~~~~~~~~~~~~~~
+
+ECO 2 gives firmware one bit, ``STALL[0]`` at address 0x04, which is 1 when a read port of any core has returned not-ready since the bit was last cleared. Firmware uses it as follows:
+
+* A read returns the bit. Bits 31:1 read as zero.
+* A write of 1 to bit 0 clears it, and a write of 0 has no effect. A stall in the same core cycle as the clear wins, so the bit stays set.
+* A read in the first few ``fabric_clk`` cycles after a clear may still return 1, because the clear crosses to the core domain and the bit crosses back. Firmware must not take such a read as a new stall.
+* A core reset clears the bit, and a fabric reset alone leaves it as it was.
 
 Clocks
 ------
 
-``core_clk`` and ``fabric_clk`` enter at the west edge. The block's own tree carries ``core_clk`` to the die centre and balances it to the four slots and the west end. The port budgets count from the mean clock arrival at the block's registers, and the Liberty views give the insertion delay that the cluster tree must allow for.
+``core_clk`` and ``fabric_clk`` enter at the west edge. The block's own tree carries ``core_clk`` to the die centre and balances it to the four slots and the west end. The port budgets count from the mean clock arrival at the block's registers, and the Liberty models give the insertion delay that the cluster tree must allow for.
 
 Power
 -----
 
-The block's supply pins are on M9. The static drop limit of 3% per rail is shared, because the drops of the block and of the cluster grid add at the cells. The block takes 2% from its M9 pins, and the cluster grid must keep its own drop up to the block's pins within 1%. M8 and M9 over the block carry only the block's mesh.
+The block's supply pins are on M9. The static drop limit of 3% per rail is shared, because the drops of the block and of the cluster grid add at the cells. The block takes 2% from its M9 pins, and the cluster grid must keep its own drop up to the block's pins within the remaining 1%. M8 and M9 over the block carry only the block's mesh.
 
 Pins
 ----
 
 Cores 0 to 3 face the block's north edge and cores 4 to 7 its south edge. Each core's group is centred on the slot of its register files and runs west to east as read port 0, read port 1, writeback and wait. The link, the credits, the AHB-Lite slave, clocks, resets and scan are on the west edge, and the east edge has no pins. The flow's pin order file (``flow/pin_order.txt``) lists every pin in order and is the reference for the cluster's routing.
+
+Open points
+-----------
+
+* The ECO 1 and ECO 2 views are not built yet, because neither revision has a routed database. Until they are committed, sign-off's ``rebuilt`` check fails in both ECO configurations.
+* The base views will be built and committed again from the final base run.
+* The models carry no OCV derate (see above).
+* The ECO 1 hold contract waits on the core team's approval.
