@@ -118,7 +118,7 @@ $(VIEWS_OUT)/ackee_mdp_%.lib $(VIEWS_OUT)/ackee_mdp_%.spef: $(VIEWS_STAMPS)/corn
 	mv $(VIEWS_WORK)/$*/ackee_mdp_$*.spef $(VIEWS_OUT)/
 
 # CONSTRAINTS
-# The block's SDC sources the sign-off tool's helper for its reference pins.
+# The block's SDC sources the sign-off tool's sdc.tcl for its reference pins.
 # The delivered SDC has them written out, found on the routed database with
 # every corner loaded.
 $(VIEWS_OUT)/ackee_mdp_%.sdc: $(VIEWS_STAMPS)/sdc_%.hash $(VIEWS_OUT)/ackee_mdp_slow.spef
@@ -182,5 +182,5 @@ check-views-cases: views $(VIEWS_WORK)/func_model.sdc
 	$(call views_case,liberty_no_clock,Liberty typical: clock pins)
 	$(call views_case,scan_en_no_arc,Liberty slow: setup and hold on every input)
 	$(call views_case,sdc_unknown_port,SDC func: names)
-	$(call views_case,sdc_helper,SDC func: self-contained)
+	$(call views_case,sdc_source,SDC func: self-contained)
 	$(call views_case,spef_missing,views present)
