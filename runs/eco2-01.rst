@@ -34,7 +34,7 @@ with. All but the eight OR gates were held to the west end (20 um), and
 The west-end cells lie between x = 5 and 22 um, at most 1.3 um from their
 targets. Each new flop joined the leaf of the nearest flop of its clock on an
 ungated branch, taken from the AHB slave for its two flops. The core flops
-went on three ``clock_tap_west`` leaves, the fabric flops on
+went on three ``clock_tap_west`` leaves, five fabric flops on
 ``clknet_4_1__leaf_fabric_clk`` and one on ``clknet_4_5__leaf_fabric_clk``.
 The four core flops were spliced into chain 0 (426 to 430 flops) after
 ``u_ingress.g_core[4].credit_q``, and the six fabric flops into chain 15 (148
@@ -59,16 +59,20 @@ needed::
 
 Every new flop's D meets setup by 369 ps or more and hold at FF by 17.4 ps or
 more. The worst slacks of the whole block with the same estimate are -29.4 ps
-(setup) and -8.4 ps (hold). The base database reads -27.9 ps and -8.7 ps in
-the same session, on scan shift paths in the staging buffers, so these come
-from the placement estimate and not from the change.
+(setup) and -8.4 ps (hold). The base database reads -27.9 ps and -8.7 ps
+with the same estimate (the hold misses are on scan inputs in the staging
+buffers), and it signed off at +46.4 ps and +6.4 ps, so these figures come
+from the estimate and not from the change. The timing above is from the
+script of commit ce5fc88.
 
 Checks on the legalized database
 --------------------------------
 
-The legalized database before routing (written as ``build/eco2/front.odb``
-by the script up to its routing step) was judged with
-``signoff run signoff/ackee_mdp_eco2.toml -D database=front``:
+The legalized database before routing, written as ``build/eco2/front.odb``
+by a copy of the script of commit 6ad1b04 that stops where it saves the
+placed database, was judged with
+``signoff run signoff/ackee_mdp_eco2.toml -D database=front``. Its cells,
+places and connections are those that commit ce5fc88 gives.
 
 .. list-table::
    :header-rows: 1
@@ -93,17 +97,34 @@ by the script up to its routing step) was judged with
 Routing
 -------
 
-Two runs of ``make eco2`` reached the detailed router and were stopped in its
-first iteration. The first was stopped by us at 20% of iteration 0, when the
-fix stage's own route (21.7 GB) and ours (20 GB) left 3 GB of memory
-available. The second ended on a termination signal at 30% of iteration 0
-that this run did not send. Neither wrote a database.
+Three runs of ``make eco2`` reached the detailed router, and none finished.
+Each time the router had taken about 20 GB in its first iteration, while
+another route of this die ran beside it:
+
+* the first was stopped by us at 20% of iteration 0, when the other route
+  (21.7 GB) and ours left 3 GB available;
+* the second ended on a termination signal that this run did not send, at
+  30% of iteration 0;
+* the third was stopped at 30% of iteration 0 (71 violations) by a watch on
+  free memory, when the available memory fell to 1.4 GB with the other route
+  and a sign-off's timing sessions running.
+
+None of them wrote a database. The route should be run again with
+``make eco2`` when at least 24 GB is available. The fix stage's route of the
+same die with ``eco_route.tcl`` took 39 minutes.
 
 Open
 ----
 
 * The routed database, ``final.gds`` and the netlist have not been made, so
-  ``nets_rerouted``, the router's violations, the parasitics, slack at every
-  corner and mode, drc and lvs and the whole sign-off (``eco2-01``) are not
-  known yet.
-* ``make check-targets`` was not run, since it needs the routed database.
+  ``nets_rerouted``, the router's violations by iteration, the parasitics,
+  slack in each mode and corner, drc, lvs and the whole sign-off
+  (``signoff run signoff/ackee_mdp_eco2.toml -j 8 --out build/signoff/eco2-01``)
+  are not known yet.
+* ``make check-targets`` on the legalized database passed 5 of 6 as on the
+  base, with utilization at 49.1% against 46% within 3 points. The port
+  registers' arrival at the slow corner lies within 24.0 ps of the mean
+  (15.9 ps on the base, at most 53.3), read with the new leaf loads on old
+  wires. It was not run on a routed database.
+* ``rebuilt`` will fail until the views of this revision are committed under
+  ``views/eco2``.

@@ -15,3 +15,4 @@ fix-01,fix,,,,,179,,,383c3ba
 flow-09,cts,3.8,0,10.0,0,,,,fd50337
 signoff-03,final,46.4,0,6.4,0,0,7217,49492,fd50337
 signoff-04,final,46.4,0,6.4,0,0,7217,49492,fd50337
+eco2-01,eco2_placed,-29.4,,-8.4,,,7223,49531,ce5fc88
