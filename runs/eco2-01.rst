@@ -71,8 +71,9 @@ Checks on the legalized database
 The legalized database before routing, written as ``build/eco2/front.odb``
 by a copy of the script of commit 6ad1b04 that stops where it saves the
 placed database, was judged with
-``signoff run signoff/ackee_mdp_eco2.toml -D database=front``. Its cells,
-places and connections are those that commit ce5fc88 gives.
+``signoff run signoff/ackee_mdp_eco2.toml -D database=front``. Commit
+ce5fc88 changed only where the query procedures are defined and the wire
+parasitics, neither of which enters the cells, places or connections.
 
 .. list-table::
    :header-rows: 1
