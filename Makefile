@@ -22,8 +22,9 @@ help:
 	@echo "make signoff        every stage to GDS and both late changes, then the whole sign-off and the"
 	@echo "                    project's own checks on each revision (signoff-base, signoff-eco1, signoff-eco2: one)"
 	@echo "                    (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
-	@echo "make views          hand-off views of the final database in build/views"
-	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on)"
+	@echo "make views          hand-off views of a revision (REVISION=base, eco1 or eco2) in build/views/REVISION"
+	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on);"
+	@echo "                    views-commit copies the small ones to views/REVISION"
 
 # FUNCTION
 
@@ -39,9 +40,11 @@ early: place
 
 # SIGN-OFF
 # The base revision, then each late change laid out on the base database.
-# Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# The revision's views are built first, because sign-off compares the
+# committed ones with them. Every check runs even when an earlier one fails,
+# and the target fails if any did.
 signoff_checks = \
+	$(MAKE) --no-print-directory views REVISION=$(3) || status=1; \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) || status=1; \
@@ -49,14 +52,14 @@ signoff_checks = \
 
 signoff: fix eco1 eco2
 	status=0; \
-	$(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb) \
-	$(call signoff_checks,ackee_mdp_eco1,$(ECO_BUILD)/eco1/final.odb) \
-	$(call signoff_checks,ackee_mdp_eco2,$(ECO_BUILD)/eco2/final.odb) \
+	$(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb,base) \
+	$(call signoff_checks,ackee_mdp_eco1,$(ECO_BUILD)/eco1/final.odb,eco1) \
+	$(call signoff_checks,ackee_mdp_eco2,$(ECO_BUILD)/eco2/final.odb,eco2) \
 	exit $$status
 
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 signoff-base: fix
-	status=0; $(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb) exit $$status
+	status=0; $(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb,base) exit $$status
 
 signoff-eco1 signoff-eco2: signoff-%: %
-	status=0; $(call signoff_checks,ackee_mdp_$*,$(ECO_BUILD)/$*/final.odb) exit $$status
+	status=0; $(call signoff_checks,ackee_mdp_$*,$(ECO_BUILD)/$*/final.odb,$*) exit $$status
