@@ -89,6 +89,8 @@ Figures before routing
      - Value
    * - Cells added, moved, resized, removed (script)
      - 285, 0, 0, 0
+   * - Worst setup SS / hold FF, whole design (placement estimate)
+     - -38.2 ps / -8.4 ps (fix.odb -28.7 / -8.4)
    * - Largest legalization move
      - 1.94 um
    * - Nets to route
@@ -144,14 +146,48 @@ failed only on utilization (49.3% against 46% within 3 points), which
 Routing
 -------
 
-The route had not run when this record was written. It waits for the fix
-stage's whole-die route of another worktree to end, because the machine
-holds only one such route besides the main flow.
+``make eco1`` (6 threads) started at 23:22, once no other ECO or fix-stage
+route was running and 37 GB were free. It used the working copy of
+``flow/scripts/eco_route.tcl``, which then held uncommitted changes that keep
+the wires of nets with a non-default rule (68 such nets here). Its first attempt of ``eco_route``
+routed 588 nets again, 311 of which had wires, and stopped in the third
+iteration on a pin of a net that the change did not touch::
+
+   [ERROR DRT-1231] Pin u_slice_1.u_read_1.through_data_p3\[3\]$_DFF_P_/SI does not have access point
+   eco_route: attempt 1 stopped after 43 minutes: DRT-1231
+   eco_route: pin u_slice_1.u_read_1.through_data_p3\[3\]$_DFF_P_/SI, net net14427 routed again
+
+.. list-table:: Router violations by iteration, attempt 1
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 1,430
+   * - 1
+     - 263
+   * - 2
+     - 227 at 60%, then DRT-1231
+
+That pin sits beside the SI pin of ``through_data_p3[2]`` in the same read
+port, which the core 1 link was spliced into and which has a new hold buffer
+(``eco1_core1_hold_0_gate``). This is the failure that ``eco_route`` handles
+by routing the pin's net again, as it did on flow-08's repair. The second
+attempt was ended during pin access by a SIGTERM from outside the job
+(``make: Error 143``). By then an ECO 2 layout of another worktree was also
+routing, and the machine had 1 GB of memory free 10 minutes before. No
+routed database was written.
 
 Open
 ----
 
-* The routed database, its whole sign-off and the project's checks on it.
+* The route must be run again (``make eco1``). Its second attempt, with
+  net14427 routed again, has not been seen, and a route takes about 45
+  minutes for the first attempt alone.
+* The whole sign-off of the routed database
+  (``signoff run signoff/ackee_mdp_eco1.toml -j 8``), so also the goal
+  ``eco_cells`` and setup and hold per mode and corner after routing, and
+  the project's checks on ``build/eco1/final.odb`` (xcheck with the changed
+  RTL, scan-shift, check-targets) have not run.
 * The 300-cell limit of the script was seen to stop a copy with the limit
-  lowered to 280 (``FLW-0951 285 cells added or moved``), but the sign-off
-  goal ``eco_cells`` only runs with the whole sign-off.
+  lowered to 280 (``FLW-0951 285 cells added or moved``).

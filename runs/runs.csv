@@ -18,3 +18,5 @@ signoff-04,final,46.4,0,6.4,0,0,7217,49492,fd50337
 eco2-01,eco2_placed,-29.4,,-8.4,,,7223,49531,ce5fc88
 fix-02,fix,,,,,113,,,8e8183c
 fix-03,fix,46.9,0,5.9,0,0,7217,49494,4d2cebc
+eco1-01,eco1_placed,-38.2,,-8.4,,,7256,49777,05e5cf0
+eco1-01,eco1_route,,,,,263,,,05e5cf0
