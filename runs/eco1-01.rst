@@ -101,8 +101,9 @@ Figures before routing
 The placement estimate is not close to sign-off on the base's long reset
 nets. On ``fix.odb`` itself it gives a worst setup of -28.7 ps and hold of
 -8.4 ps, where signoff-04 read +46.4 and +6.4 ps. We therefore also timed the
-legalized database with the sign-off SPEF of the base (full10) on every
-unchanged net and the estimate on the changed ones:
+legalized database in a scratch OpenROAD session, which is not in the
+repository, with the sign-off SPEF of the base (full10) on every unchanged
+net and the estimate on the changed ones:
 
 .. list-table::
    :header-rows: 1
