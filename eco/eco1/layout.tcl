@@ -941,7 +941,7 @@ if {[info exists ::env(ECO1_PLACED_ONLY)]} { exit }
 
 # ROUTING
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route [dict values $touched] $::env(REPORTS_DIR)/eco1_drc.rpt
+eco_route [dict values $touched] $::env(REPORTS_DIR)/eco1_drc.rpt $new_cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -385,7 +385,7 @@ write_db $::env(ECO2_PLACED)
 
 # ROUTING
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route [dict values $touched] $::env(REPORTS_DIR)/eco2_drc.rpt
+eco_route [dict values $touched] $::env(REPORTS_DIR)/eco2_drc.rpt $new_cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

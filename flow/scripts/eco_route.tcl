@@ -9,8 +9,60 @@
 # the database unchanged, the net on that pin is routed again with the changed
 # ones, and the router is run once more.
 
-proc eco_route {nets drc_report {attempts 3}} {
+# KEPT WIRES OVER NEW CELLS
+# A kept M1 or M2 wire that crosses a new cell blocks the cell's pins, and the
+# router leaves kept wires alone in its first three passes, so it reports the
+# conflict and only its later passes, which rip up kept nets, can resolve it
+# (ECO 1's first route: 72 of 263 violations after the second pass were kept
+# nets on new cells). Such nets are routed again with the changed ones.
+proc eco_blocking_nets {cells nets} {
+  set boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set skip {}
+  foreach net $nets { dict set skip [$net getName] 1 }
+  set blocking {}
+  set path [odb::dbWirePath]
+  set pathShape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set found 0
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $pathShape]} {
+        set shape [$pathShape cget -shape]
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} { lappend blocking $net }
+  }
+  return $blocking
+}
+
+proc eco_route {nets drc_report {cells {}} {attempts 3}} {
   set block [ord::get_db_block]
+  if {[llength $cells]} {
+    set blocking [eco_blocking_nets $cells $nets]
+    puts "eco_route: [llength $blocking] kept nets cross the [llength $cells] new or moved cells on M1 or M2"
+    set nets [concat $nets $blocking]
+  }
   set destroyed 0
   foreach net $nets {
     set wire [$net getWire]

@@ -54,12 +54,12 @@ check_placement -verbose
 # TOUCHED NETS
 # A net keeps its wires unless one of its cells is new, resized or moved.
 set touched {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[info exists before($name)] && $before($name) eq $now} continue
-  incr changed
+  lappend changed $inst
   puts "fix: [$inst getName] [lindex $now 0] at [lindex $now 1]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -67,15 +67,15 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-puts "fix: $changed cells added, resized or moved"
-if {$changed == 0} {
+puts "fix: [llength $changed] cells added, resized or moved"
+if {![llength $changed]} {
   close [open $::env(ACKEE_FIX_RESULTS)/unchanged w]
   exit
 }
 
 # ROUTING
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route [dict values $touched] $::env(REPORTS_DIR)/7_fix_drc.rpt
+eco_route [dict values $touched] $::env(REPORTS_DIR)/7_fix_drc.rpt $changed
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
