@@ -159,7 +159,7 @@ The core side of the handshake (its request synchronizer, the acknowledge flop a
 Floorplan
 ---------
 
-The outline is a rectangle of about 345 x 69 um between the two core rows, with the core area set at 46% utilization of standard cells and macros. It is fixed at RTL freeze from the measured area. On the frozen core the synthesized cells and the macros fill 45.6%, and the clock tree, hold, repair and port buffers bring the final database to 48.4% (flow-10), inside the band of 46% within 3 points. The area breakdown record gives each class.
+The outline is a rectangle of about 345 x 69 um between the two core rows, with the core area set at 46% utilization of standard cells and macros. It is fixed at RTL freeze from the measured area. On the frozen core the synthesized cells and the macros fill 45.6%, and the clock tree, hold, repair and port buffers bring the final database to 48.4% (flow-10), inside the band of 46% within 3 points. The 165 um2 of well taps are not counted here; with them the final figure is 49.1%. The area breakdown record gives each class.
 
 .. list-table:: Area estimate at ``STAGING_DEPTH`` = 3
    :header-rows: 1

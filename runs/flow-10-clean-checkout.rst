@@ -71,7 +71,8 @@ sign-off (commit d2c2d93), and flow-10's views were committed (commit
 8caf2fc). The sign-off then ran again on the same database (signoff-06,
 ``--record``).
 
-SIGNOFF06_PLACEHOLDER
+signoff-06 gave SIGNOFF PASS with 29 checks passed (rebuilt 6 of 6 among
+them) and the same figures as signoff-05, and renewed ``runs/signoff.csv``.
 
 The project's own checks in the same run: four-state reset simulation 86 of
 86 (RTL and final netlist), scan shift 16 of 16 chains (9,688 flops), target
@@ -123,7 +124,9 @@ slow, so its repair stops when the flow sees the path met and no longer
 leaves that much in hand. A setup margin in the flow's repair, or a reset
 tree built ahead of placement, is the next step. It has not been run.
 
-Hold at FF fell from +6.4 to +5.0 ps with 327 fewer hold buffers after the
-tree. The utilization is now inside the band (48.4% against 46% within 3
-points), from the dummy loads and the hold buffers that the flow no longer
-adds.
+Hold at FF fell from +6.4 to +5.0 ps, with 327 fewer hold buffers after the
+tree. The utilization is now inside the band on the target check's count of
+standard cells and macros (48.4% against 46% within 3 points), mainly
+because the tree builder adds no dummy loads. Sign-off's own utilisation
+figure, 49.1%, also counts the 165 um2 of well taps, and on that count the
+block sits 0.05 points over the band's edge.

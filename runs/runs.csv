@@ -20,3 +20,6 @@ fix-02,fix,,,,,113,,,8e8183c
 fix-03,fix,46.9,0,5.9,0,0,7217,49494,4d2cebc
 eco1-01,eco1_placed,-38.2,,-8.4,,,7256,49777,05e5cf0
 eco1-01,eco1_route,,,,,263,,,05e5cf0
+flow-10,cts,33.6,0,9.9,0,,,,4beb8e7
+signoff-05,final,2.4,0,5.0,0,0,7039,47957,4beb8e7
+signoff-06,final,2.4,0,5.0,0,0,7039,47957,4beb8e7

@@ -2,16 +2,16 @@ name,figure,value
 ackee_mdp,bench_message_latency_cycles,5
 ackee_mdp,bench_messages_per_kcycle,977
 ackee_mdp,bench_read_latency_cycles,4
-ackee_mdp,cell_area_um2,7217.07
+ackee_mdp,cell_area_um2,7038.7
 ackee_mdp,core_area_um2,23846.8
 ackee_mdp,die_area_um2,25654.5
 ackee_mdp,excepted_endpoints,552
 ackee_mdp,exceptions,10
-ackee_mdp,hold_slack_ns,0.00644
+ackee_mdp,hold_slack_ns,0.004986
 ackee_mdp,max_delays_ns,1.0667
 ackee_mdp,period_ns,1.0667
-ackee_mdp,power_mw,138.326
-ackee_mdp,setup_slack_ns,0.046368
+ackee_mdp,power_mw,136.982
+ackee_mdp,setup_slack_ns,0.002353
 ackee_mdp,synth_cells,42114
 ackee_mdp,timed_endpoints,44616
-ackee_mdp,wire_length_um,375114
+ackee_mdp,wire_length_um,376211

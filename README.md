@@ -4,36 +4,45 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ![Routed block](runs/routed.png)
 
-**Status: signed off (signoff-04, SIGNOFF PASS).** flow-09 built the block from commit fd50337, the fix stage of commit 5b93527 took its final database over unchanged, and the whole sign-off passed on that database in both modes at every corner. One target that the sign-off command does not measure is missed: the final utilization is 49.1% against the plan's 46% within 3 points, and it stands in `signoff/pending`. Both late changes exist as RTL and testbench patches with their own sign-off configurations, but their layout scripts are not written yet. The hand-off views are built by `make views` and checked, and are not committed.
+**Status: the base block is signed off (signoff-06, SIGNOFF PASS, 29 checks, on flow-10's database); the late changes are not.** flow-10 built the base with `make signoff` from a clean checkout of commit 4beb8e7, and in that run every sign-off check but the comparison of committed views passed (signoff-05), because the committed views were still flow-09's. The views of its database were then committed (8caf2fc) and the sign-off ran again on the same database and passed (signoff-06, with `--record`). The project's own checks pass on it. Both late changes have layout scripts that pass the frozen, equivalence and crossings checks on their legalized databases, but neither is routed and signed off on the base yet, so their revisions and release 1.0 are open.
 
-**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching and the flow's last stage only.
+**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage only.
 
 ## Targets and results
 
-The function figures and every implementation figure come from flow-09 (commit fd50337, with the fix stage of commit 5b93527) and the sign-off runs on its database, signoff-03 and signoff-04. Each row names the run that gave it, and `runs/` holds the records.
+The function figures and every implementation figure come from flow-10, the run of `make signoff` from a clean checkout (cloned at commit 4beb8e7, fix stage and own checks from b00f99f), and its sign-off runs signoff-05 and signoff-06, which gave the same figures on the same database. Each row names the run that gave it, and `runs/` holds the records (flow-10 in `runs/flow-10-clean-checkout.rst`). Later commits change the fix stage's routing and the late changes' scripts but no input of the stages up to the final database, and the fix stage takes flow-10's final database over unchanged, since no pin misses its limit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained message rate | at least 834 per 1,000 cycles | 977 | signoff-04 (bench, workload run) |
-| Operand read latency | at most 4 cycles | 4 | signoff-04 (bench, all runs) |
-| All eight words readable after a beat | within 9 cycles | 5 | signoff-04 (bench, messages run) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-04 |
-| Coverage of lines and branches | 90% each | 100%, 100% | signoff-04 |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +46.4 ps (TT +157.4, FF +213.7) | signoff-04 |
-| Hold, func and shift | 0 | +6.4 ps at FF, +15.0 ps at TT, +24.7 ps at SS | signoff-04 |
-| Setup, shift | 0 | +750.2 ps at SS | signoff-04 |
-| Port-register clock spread | 5% of the period (53 ps) | 21.2 ps (sign-off), 15.9 ps SS and 9.1 ps FF (own check) | signoff-04, `make check-targets` |
-| Cells | about 50,000 | 42,114 synthesized, 49,492 placed | signoff-04 |
-| Utilization | 46% within 3 points | 49.1% on the final database (miss) | `make check-targets` on flow-09 |
-| Outline | 5:1 | core 345.0 x 69.1 um (23,847 um2), die 349.3 x 73.4 um (25,655 um2) | signoff-04 |
-| SLVT share | at most 28% of cells | 0.3% | `make check-targets` on flow-09 |
-| Global-route overflow | 0 | 0 (19.9% of resources used) | flow-09 |
-| Router violations, DRC, LVS | 0, no marker, clean | 0, no marker, clean | signoff-04 |
-| Slew and capacitance | library limits | met | signoff-04 |
-| Static IR drop | at most 2% (the block's share of 3%) | 1.15% VDD, 1.14% VSS | signoff-04 |
-| Power on the workload | | 138.3 mW (macros 114.8 mW, an estimate from the typical-only macro view) | signoff-04 |
+| Sustained message rate | at least 834 per 1,000 cycles | 977 | signoff-05 (bench, workload run) |
+| Operand read latency | at most 4 cycles | 4 | signoff-05 (bench, all runs) |
+| All eight words readable after a beat | within 9 cycles | 5 | signoff-05 (bench, messages run) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-05 |
+| Coverage of lines and branches | 90% each | 100%, 100% | signoff-05 |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +2.4 ps (TT +139.7, FF +207.1); every other path at least +31 ps | signoff-05 |
+| Hold, func and shift | 0 | +5.0 ps at FF, +14.4 ps at TT, +26.1 ps at SS | signoff-05 |
+| Setup, shift | 0 | +766.6 ps at SS | signoff-05 |
+| Port-register clock spread | 5% of the period (53 ps) | 22.0 ps (sign-off), 24.4 ps SS and 13.4 ps FF (own check) | signoff-05, `make check-targets` |
+| Cells | about 50,000 | 42,114 synthesized, 47,957 placed | signoff-05 |
+| Utilization | 46% within 3 points | 45.6% at the floorplan, 48.4% on the final database (49.1% with the 165 um2 of well taps counted, as sign-off's own figure does) | `make check-targets`, the area breakdown, signoff-06 |
+| Outline | 5:1, fixed at RTL freeze | core 345.0 x 69.1 um (23,847 um2), die 349.3 x 73.4 um (25,655 um2) | signoff-05 (die-area goal) |
+| SLVT share | at most 28% of cells | 0.0% | `make check-targets` on flow-10 |
+| Global-route overflow | 0 | 0 (19.9% of resources used) | flow-10 |
+| Router violations, DRC, LVS | 0, no marker, clean | 0, no marker, clean | signoff-05 |
+| Slew and capacitance | library limits | met (least slew slack 0.2% of the limit, at the fix stage) | signoff-05 |
+| Static IR drop | at most 2% (the block's share of 3%) | 0.94% | signoff-05 |
+| Power on the workload | | 137.0 mW (macros 114.8 mW, an estimate from the typical-only macro view) | signoff-05 |
 
 Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW.
+
+The setup margin at SS is thinner than flow-09's +46.4 ps. The flow now times the block on parasitics fitted to sign-off's (the parasitics correlation record), where the platform's were about 20% pessimistic, and its repair no longer leaves that much in hand on the one reset path. flow-09's figures are not kept, because the current commit no longer builds its database.
+
+### Late changes
+
+| Revision | State | Cells added and moved | Record |
+|---|---|---|---|
+| ECO 1, writeback hold | Function fixed (design review rows 16 and 17 closed). The layout script places 285 cells and moves none, and the frozen, equivalence, RTL and crossings checks pass on its legalized database of flow-09. Its one route on flow-09 stopped with DRT-1231 after two of the router's passes (263 violations), and its retry was stopped for memory. Not routed. | 285 of 300 | `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
+| ECO 2, stall status | The layout script places 39 cells and moves none, and the frozen, equivalence, RTL, crossings, gate simulation, scan shift and reset checks pass on its legalized database of flow-09. Its route on flow-10's database left 712 violations after the router's first pass and was still running when these figures were taken. Not signed off. | 39 of 300 | `runs/eco2-01.rst` |
 
 ## Building and testing
 
@@ -41,15 +50,17 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `make test`, then the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. This is what `.ci/run` calls. |
+| `make ci` | The test command: `make test`, then the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. This is what `.ci/run` calls. It does not run the late changes' checks, the layout or the full sign-off. |
 | `make test` | `signoff run signoff/ackee_mdp.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix` repairs the last slew and capacitance misses with the sign-off parasitics, or takes a clean final database over unchanged. |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix` repairs any slew or capacitance miss at the library limits with the sign-off parasitics and a 5% margin, or takes a clean final database over unchanged. |
+| `make eco1`, `eco2` | The late changes laid out by script on the base database (`build/flow/fix.odb`) into `build/ecoN/`. `eco1-placed` stops before routing. |
+| `make signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It takes hours. |
 | `make xcheck`, `scan-shift`, `check-targets` | The project's own checks: four-state reset simulation, scan shift through every chain, and the targets that the sign-off command does not measure. |
+| `make views`, `check-views`, `views-commit` (`REVISION=base`, `eco1` or `eco2`) | The hand-off views of a revision in `build/views/REVISION`, their checks, and the copy of the small ones (LEF, Liberty, SDC) into `views/REVISION`, which the sign-off compares with the built ones. |
+| `make rc-correlation`, `area-breakdown` | The flow's parasitics against the sign-off extraction, and the added cell area by class. |
 | `make model` | The two Murphi protocol models (outside CI, about 3 minutes). |
-| `make views`, `check-views` | The hand-off views (GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, SDC by mode) of the fixed database in `build/views`, and their checks. |
 | `make flow-picture-STAGE`, `flow-congestion-STAGE` | The layout picture and the global-route congestion map of a stage's database. |
-| `make eco1-test`, `eco2-test` | The late changes' RTL and testbench patches applied to a copy, and the function groups of their own sign-off configurations. |
-| `make signoff` | Every stage to GDS, then the whole sign-off and the project's own checks. It takes hours. |
+| `make eco1-test`, `eco2-test`, `eco1-case`, `eco2-case` | The late changes' RTL and testbench patches applied to a copy, the function groups of their own sign-off configurations, and the bad inputs that must fail. |
 
 Build results go to `build/`, which can be a link to a cache folder.
 
@@ -69,9 +80,10 @@ Build results go to `build/`, which can be a link to a cache folder.
 
 ## Open items
 
-- Utilization is 49.1% on the final database against the plan's 46% within 3 points. The outline was derived from the synthesized area at 46%, and the clock tree, hold and repair buffers added 833 um2.
-- The fix stage has not yet routed a repair. On flow-08 it repaired the one slew miss with five buffers, and detailed routing then stopped with DRT-1231 on a pin that the repair did not touch (fix-01). flow-09 needed no repair.
-- The late changes have RTL and testbench patches that pass their function groups (lines and branches 100%, mutants 30 of 30 each), but no layout scripts. The ECO 1 patch adds about 279 cells by a quick synthesis, close to the 300 allowed. Two ECO 1 cases are open in the design review: a held wait with a read of the same thread returns the old argument as ready, and a read of x0 can return not-ready in a hold cycle.
-- The hand-off views are built from flow-09's database and pass `make check-views` (28 of 28), but are not committed yet, so the sign-off's check of committed views does not run.
-- Hold at the fast corner is +6.4 ps, a thin margin for the cluster's own timing of the block's ports.
-- On the final database of flow-09 the project's own checks gave: four-state reset simulation 86 of 86 (RTL and final netlist), scan shift 16 of 16 chains, target check 5 of 6 (the utilization).
+- The late changes are not signed off. ECO 2's route on flow-10's database had not finished when these figures were taken. ECO 1's one route on flow-09's database stopped with DRT-1231, and its retry was stopped for memory. Their views are not built, so their sign-off's comparison of committed views fails. Release 1.0 is not made.
+- The router leaves kept wires alone in its first three passes, so a late change's new nets and cells meet them in many places: ECO 1's route on flow-09 had 263 violations after two passes, 72 of them kept nets on new cells. `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell (78 for ECO 2), but ECO 2's first pass on flow-10 then left 712 violations, more than the 245 seen at 30% of the pass without them, so this change is not shown to help.
+- Utilization is 48.4% on the target check's count of standard cells and macros, which the plan's band is judged on. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.1%, 0.05 points over the band's edge.
+- Setup at SS is +2.4 ps on one `core_rst_n` path. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
+- Hold at the fast corner is +5.0 ps, a thin margin for the cluster's own timing of the block's ports.
+- The fix stage's retry after DRT-1231 has not been needed since the clock rules were taken off the kept nets, so it has not run.
+- The timing models carry no OCV derate (see the integration notes).
