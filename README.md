@@ -81,7 +81,7 @@ Build results go to `build/`, which can be a link to a cache folder.
 ## Open items
 
 - The late changes are not signed off. ECO 2's route on flow-10's database had not finished when these figures were taken. ECO 1's one route on flow-09's database stopped with DRT-1231, and its retry was stopped for memory. Their views are not built, so their sign-off's comparison of committed views fails. Release 1.0 is not made.
-- The router leaves kept wires alone in its first three passes, so a late change's new nets and cells meet them in many places: ECO 1's route on flow-09 had 263 violations after two passes, 72 of them kept nets on new cells. `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell (78 for ECO 2), but ECO 2's first pass on flow-10 then left 712 violations, more than the 245 seen at 30% of the pass without them, so this change is not shown to help.
+- The router leaves kept wires alone in its first three passes, so a late change's new nets and cells meet them in many places: ECO 1's route on flow-09 had 263 violations after two passes, 72 of them kept nets on new cells. `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell (78 for ECO 2), but ECO 2's first pass on flow-10 then left 712 violations, against 204 at 60% of the same pass in the run without them (stopped there), so this change is not shown to help.
 - Utilization is 48.4% on the target check's count of standard cells and macros, which the plan's band is judged on. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.1%, 0.05 points over the band's edge.
 - Setup at SS is +2.4 ps on one `core_rst_n` path. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
 - Hold at the fast corner is +5.0 ps, a thin margin for the cluster's own timing of the block's ports.
