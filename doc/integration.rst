@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-At the time of writing the base views come from flow-09's database, which the final base run will replace, and neither late change has a routed database yet. The ECO views are built and committed with the same commands once their databases exist.
+The base views come from flow-10's database, the base run made from a clean checkout. Neither late change has a routed database on it yet, so their views are not built. They are built and committed with the same commands once their databases exist.
 
 Views
 -----
@@ -121,7 +121,7 @@ Constraints
 
 The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the port budgets count from the mean clock arrival at the block's registers, and its ``at_mean_arrival`` procedure finds the register clock pin nearest that mean once the tree is built. The delivered SDC files need no such file. ``make views`` loads the slow, typical and fast corners together on the routed database with its SPEF, reads the block's SDC, and writes it again with that choice as a plain ``-reference_pin``, with the clocks propagated and with the flow's own branches resolved as at sign-off (``scan_en`` held low in the functional mode and high in the shift mode). The header of each file names the two reference pins and how far each lies from the mean arrival.
 
-.. list-table:: Reference pins of the base views (flow-09's database)
+.. list-table:: Reference pins of the base views (flow-10's database)
    :header-rows: 1
 
    * - Mode
@@ -130,30 +130,30 @@ The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the po
      - From the mean, worst corner
    * - func
      - ``core_clk``
-     - ``u_slice_4.u_arbiter.write_data[25]$_DFF_P_/CLK``
+     - ``u_slice_3.u_staging.g_entry[2].words_q[64]$_DFF_P_/CLK``
      - 0.1 ps
    * - func, shift
      - ``fabric_clk``
-     - ``u_ahb.status_q[16]$_DFFE_PP_/CLK``
-     - 0.2 ps
+     - ``u_ahb.status_q[4]$_DFFE_PP_/CLK``
+     - 0.1 ps
    * - shift
      - ``core_clk``
-     - ``u_slice_1.u_full_empty.full_q[42]$_SDFF_PN1_/CLK``
-     - 0.3 ps
+     - ``u_slice_4.u_read_0.addr_p2[5]$_DFF_P_/CLK``
+     - 0.5 ps
 
-Sign-off chooses the pin in a session for each corner, so its pin can differ from the delivered one. Both lie within 0.3 ps of the mean, so the budgets agree within about half a picosecond.
+Sign-off chooses the pin in a session for each corner, so its pin can differ from the delivered one. Both lie within 0.5 ps of the mean, so the budgets agree within about a picosecond.
 
 Checks
 ~~~~~~
 
 ``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's. Both SDC files must name only ports and pins of the netlist, and neither may source a file, call ``at_mean_arrival`` or read the flow's settings. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
 
-On flow-09's database the base views pass all 30 lines of ``make check-views``, each of the 11 cases fails on its own line, and the committed base views pass sign-off's ``rebuilt`` check (``signoff run signoff/ackee_mdp.toml --only rebuilt``, 6 of 6 files). With a spoiled LEF and a slow model whose insertion delay was raised by 30 ps, that check failed on both files.
+On flow-10's database the base views pass all 30 lines of ``make check-views``, and the committed base views pass sign-off's ``rebuilt`` check (6 of 6 files in signoff-06, and again after the SDC header's wording changed, with ``signoff run signoff/ackee_mdp.toml --only rebuilt``). On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run again on flow-10's views.
 
 Port timing
 -----------
 
-The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on flow-09's database. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
+The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on flow-10's database. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
 
 .. list-table:: Port timing of the base revision in ps (slow / typical / fast)
    :header-rows: 1
@@ -165,59 +165,59 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - Hold
    * - Read requests (``rd*_valid``, ``rd*_addr``)
      - ``core_clk``
-     - -217 / -183 / -158
-     - 303 / 238 / 203
+     - -212 / -179 / -156
+     - 292 / 229 / 196
    * - Read results (``rd*_data``, ``rd*_not_ready``)
      - ``core_clk``
-     - 505-595 / 374-434 / 299-342
+     - 489-553 / 363-404 / 290-320
      -
    * - Writebacks and waits
      - ``core_clk``
-     - -194 / -166 / -145
-     - 325 / 249 / 208
+     - -186 / -156 / -135
+     - 317 / 240 / 200
    * - Message beats (``msg_valid``, ``msg_header``, ``msg_words``)
      - ``core_clk``
-     - -193 / -169 / -150
-     - 297 / 238 / 204
+     - -212 / -179 / -154
+     - 291 / 231 / 199
    * - Credits (``msg_credit``)
      - ``core_clk``
-     - 518-554 / 387-411 / 310-329
+     - 492-534 / 367-395 / 294-315
      -
    * - ``core_rst_n``
      - ``core_clk``
-     - 80 / 97 / 114
-     - 263 / 202 / 171
+     - 126 / 119 / 123
+     - 273 / 213 / 181
    * - AHB inputs
      - ``fabric_clk``
-     - 55 / 26 / 11
-     - 46 / 48 / 48
+     - 58 / 28 / 12
+     - 52 / 50 / 50
    * - AHB outputs
      - ``fabric_clk``
-     - 242-825 / 180-588 / 144-464
+     - 236-795 / 175-576 / 139-448
      -
    * - ``fabric_rst_n``
      - ``fabric_clk``
-     - 80 / 45 / 26
-     - 50 / 47 / 47
+     - 83 / 46 / 27
+     - 42 / 40 / 42
    * - ``scan_en``
      - both
-     - 4055 / 2953 / 2473
-     - 321 / 241 / 197
+     - 4592 / 3338 / 2786
+     - 298 / 235 / 196
    * - ``scan_in[0:14]``
      - ``core_clk``
-     - -154 / -106 / -82
-     - 347 / 261 / 214
+     - -162 / -115 / -89
+     - 325 / 242 / 200
    * - ``scan_out[0:14]``
      - ``core_clk``
-     - 543-757 / 400-560 / 319-448
+     - 535-815 / 394-600 / 313-477
      -
    * - ``scan_in[15]``
      - ``fabric_clk``
-     - -10 / -20 / -25
-     - 43 / 46 / 46
+     - -7 / -18 / -24
+     - 41 / 44 / 44
    * - ``scan_out[15]``
      - ``fabric_clk``
-     - 399-400 / 295-300 / 235-241
+     - 390-391 / 287-290 / 227-231
      -
 
 .. list-table:: Clock insertion delay of the base revision in ps (min-max)
@@ -228,13 +228,13 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - typical
      - fast
    * - ``core_clk``
-     - 341-447 (estimate)
-     - 256-335
-     - 205-273 (estimate)
+     - 334-438 (estimate)
+     - 249-328
+     - 200-269 (estimate)
    * - ``fabric_clk``
-     - 97-129
-     - 75-104
-     - 63-90
+     - 98-120
+     - 76-94
+     - 64-81
 
 No port arc passes through a register-file macro: the only port with a path to a macro pin is ``core_clk``, and no output is driven from one. The macros' clock pins are sinks of the ``core_clk`` tree and load it with the typical view's pin capacitance at every corner, so the slow and fast ``core_clk`` insertion delays are estimates. Every other figure above rests on the cell libraries of its own corner.
 
