@@ -23,3 +23,4 @@ eco1-01,eco1_route,,,,,263,,,05e5cf0
 flow-10,cts,33.6,0,9.9,0,,,,4beb8e7
 signoff-05,final,2.4,0,5.0,0,0,7039,47957,4beb8e7
 signoff-06,final,2.4,0,5.0,0,0,7039,47957,4beb8e7
+eco2-02,eco2,2.0,0,5.0,0,0,7045,47996,221cbaf

@@ -15,3 +15,20 @@ ackee_mdp,setup_slack_ns,0.002353
 ackee_mdp,synth_cells,42114
 ackee_mdp,timed_endpoints,44616
 ackee_mdp,wire_length_um,376211
+ackee_mdp_eco2,bench_message_latency_cycles,5
+ackee_mdp_eco2,bench_messages_per_kcycle,977
+ackee_mdp_eco2,bench_read_latency_cycles,4
+ackee_mdp_eco2,cell_area_um2,7045.11
+ackee_mdp_eco2,core_area_um2,23846.8
+ackee_mdp_eco2,die_area_um2,25654.5
+ackee_mdp_eco2,eco_cells,39
+ackee_mdp_eco2,excepted_endpoints,564
+ackee_mdp_eco2,exceptions,10
+ackee_mdp_eco2,hold_slack_ns,0.004983
+ackee_mdp_eco2,max_delays_ns,1.0667
+ackee_mdp_eco2,period_ns,1.0667
+ackee_mdp_eco2,power_mw,137.006
+ackee_mdp_eco2,setup_slack_ns,0.002001
+ackee_mdp_eco2,synth_cells,42762
+ackee_mdp_eco2,timed_endpoints,44656
+ackee_mdp_eco2,wire_length_um,377200

@@ -4,7 +4,7 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ![Routed block](runs/routed.png)
 
-**Status: the base block is signed off (signoff-06, SIGNOFF PASS, 29 checks, on flow-10's database); the late changes are not.** flow-10 built the base with `make signoff` from a clean checkout of commit 4beb8e7, and in that run every sign-off check but the comparison of committed views passed (signoff-05), because the committed views were still flow-09's. The views of its database were then committed (8caf2fc) and the sign-off ran again on the same database and passed (signoff-06, with `--record`). The project's own checks pass on it. Both late changes have layout scripts that pass the frozen, equivalence and crossings checks on their legalized databases, but neither is routed and signed off on the base yet, so their revisions and release 1.0 are open.
+**Status: the base block and the ECO 2 revision are signed off; ECO 1 is not, and release 1.0 is not made.** flow-10 built the base with `make signoff` from a clean checkout of commit 4beb8e7, and in that run every sign-off check but the comparison of committed views passed (signoff-05), because the committed views were still flow-09's. The views of its database were then committed (8caf2fc) and the sign-off ran again on the same database and passed (signoff-06, SIGNOFF PASS, 29 checks, with `--record`). ECO 2 was then laid out by its script on that database in the same checkout and passed its own sign-off (SIGNOFF PASS, 30 checks, `make signoff-eco2`). The project's own checks pass on both. ECO 1's layout script passes the frozen, equivalence and crossings checks on its legalized database, but its route on flow-10's database had not finished when these figures were taken.
 
 **RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage only.
 
@@ -42,7 +42,7 @@ The setup margin at SS is thinner than flow-09's +46.4 ps. The flow now times th
 | Revision | State | Cells added and moved | Record |
 |---|---|---|---|
 | ECO 1, writeback hold | Function fixed (design review rows 16 and 17 closed). The layout script places 285 cells and moves none, and the frozen, equivalence, RTL and crossings checks pass on its legalized database of flow-09. Its one route on flow-09 stopped with DRT-1231 after two of the router's passes (263 violations), and its retry was stopped for memory. Not routed. | 285 of 300 | `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
-| ECO 2, stall status | The layout script places 39 cells and moves none, and the frozen, equivalence, RTL, crossings, gate simulation, scan shift and reset checks pass on its legalized database of flow-09. Its route on flow-10's database left 712 violations after the router's first pass and was still running when these figures were taken. Not signed off. | 39 of 300 | `runs/eco2-01.rst` |
+| ECO 2, stall status | **Signed off on flow-10's database** (SIGNOFF PASS, 30 checks, with `make signoff-eco2` in the clean checkout). Setup +2.0 ps at SS, hold +5.0 ps at FF; own checks pass. | 39 of 300 (0 moved, 222 nets with new wires) | `runs/eco2-02-flow10.rst`, `runs/eco2-01.rst` |
 
 ## Building and testing
 
@@ -80,8 +80,8 @@ Build results go to `build/`, which can be a link to a cache folder.
 
 ## Open items
 
-- The late changes are not signed off. ECO 2's route on flow-10's database had not finished when these figures were taken. ECO 1's one route on flow-09's database stopped with DRT-1231, and its retry was stopped for memory. Their views are not built, so their sign-off's comparison of committed views fails. Release 1.0 is not made.
-- The router leaves kept wires alone in its first three passes, so a late change's new nets and cells meet them in many places: ECO 1's route on flow-09 had 263 violations after two passes, 72 of them kept nets on new cells. `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell (78 for ECO 2), but ECO 2's first pass on flow-10 then left 712 violations, against 204 at 60% of the same pass in the run without them (stopped there), so this change is not shown to help.
+- ECO 1 is not signed off. Its route on flow-10's database (294 cells added, 1,109 nets routed again) had 3,175 violations after the router's first pass and was still running when these figures were taken. Its first route on flow-09's database stopped with DRT-1231. Its views are not built, so its sign-off's comparison of committed views fails until they are. Release 1.0 is not made.
+- The router leaves kept wires alone in its first three passes, so a late change's new cells and nets meet them in many places (ECO 1 on flow-09: 263 violations after two passes, 72 of them kept nets on new cells, then DRT-1231). `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell. With that, ECO 2 on flow-10 (152 nets, 78 of them such nets) went from 712 violations after the first pass to 20, 7, 2, 2 and 0, and routed in 44 minutes on 6 threads. ECO 1 has not been routed this way yet.
 - Utilization is 48.4% on the target check's count of standard cells and macros, which the plan's band is judged on. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.1%, 0.05 points over the band's edge.
 - Setup at SS is +2.4 ps on one `core_rst_n` path. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
 - Hold at the fast corner is +5.0 ps, a thin margin for the cluster's own timing of the block's ports.
