@@ -240,7 +240,31 @@ No port arc passes through a register-file macro: the only port with a path to a
 
 The core ports leave a window of 86 to 131 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
 
-Tables for ECO 1 and ECO 2 are added from ``make views-timing REVISION=eco1`` and ``REVISION=eco2`` once their databases exist. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc.
+ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's database) differ from the base in these rows only by a few picoseconds, apart from the AHB and reset ports that its new logic touches:
+
+.. list-table:: Port timing of ECO 2 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - ECO 2
+   * - ``core_rst_n`` hold
+     - 273 / 213 / 181
+     - 311 / 242 / 202
+   * - AHB inputs setup
+     - 58 / 28 / 12
+     - 53 / 24 / 9
+   * - AHB outputs clock-to-output
+     - 236-795 / 175-576 / 139-448
+     - 237-818 / 176-592 / 140-460
+   * - ``fabric_rst_n`` setup, hold
+     - 83 / 46 / 27, 42 / 40 / 42
+     - 78 / 43 / 24, 45 / 39 / 41
+   * - ``scan_in[15]`` setup, hold
+     - -7 / -18 / -24, 41 / 44 / 44
+     - -13 / -23 / -27, 47 / 49 / 48
+
+The table for ECO 1 is added from ``make views-timing REVISION=eco1`` once its database exists. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc.
 
 Models and what they leave out
 ------------------------------
@@ -304,7 +328,7 @@ Cores 0 to 3 face the block's north edge and cores 4 to 7 its south edge. Each c
 Open points
 -----------
 
-* The ECO 1 and ECO 2 views are not built yet, because neither revision has a routed database. Until they are committed, sign-off's ``rebuilt`` check fails in both ECO configurations.
+* The ECO 1 views are not built yet, because that revision has no routed database. Until they are committed, sign-off's ``rebuilt`` check fails in the ECO 1 configuration. The ECO 2 views are committed (flow-10's database) and pass that check.
 * The base views will be built and committed again from the final base run.
 * The models carry no OCV derate (see above).
 * The ECO 1 hold contract waits on the core team's approval.
