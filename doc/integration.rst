@@ -240,7 +240,7 @@ No port arc passes through a register-file macro: the only port with a path to a
 
 The core ports leave a window of 86 to 131 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
 
-ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's database) differ from the base in these rows only by a few picoseconds, apart from the AHB and reset ports that its new logic touches:
+ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's database) differ from the base by 2 ps or less, except at the AHB, reset and fabric scan ports that its new logic touches:
 
 .. list-table:: Port timing of ECO 2 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
    :header-rows: 1
@@ -262,7 +262,7 @@ ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's da
      - 78 / 43 / 24, 45 / 39 / 41
    * - ``scan_in[15]`` setup, hold
      - -7 / -18 / -24, 41 / 44 / 44
-     - -13 / -23 / -27, 47 / 49 / 48
+     - -13 / -22 / -27, 47 / 49 / 48
 
 The table for ECO 1 is added from ``make views-timing REVISION=eco1`` once its database exists. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc.
 
