@@ -192,3 +192,21 @@ Open
   RTL, scan-shift, check-targets) have not run.
 * The 300-cell limit of the script was seen to stop a copy with the limit
   lowered to 280 (``FLW-0951 285 cells added or moved``).
+
+On flow-10's database
+---------------------
+
+``make eco1`` ran again in the clean checkout of flow-10 (commit 221cbaf,
+``ECO1_CORES=6``), with ``eco_route`` now also routing the kept nets whose
+M1 or M2 wires cross a new cell. On that base the script added 294 cells
+(nine more than on flow-09, hold buffers on new links), moved none, and the
+router got 1,109 nets::
+
+   eco1: 294 cells added, 0 moved, 0 resized, 0 removed
+   eco_route: 513 kept nets cross the 294 new or moved cells on M1 or M2
+   eco_route: 1109 nets routed again, 823 of them had wires
+
+The router's first pass left 3,175 violations, and its second pass was at
+2,497 at half way when these records were written, 50 minutes after the
+start. The run had not finished, so no routed database, sign-off or own
+check of ECO 1 on flow-10 exists yet.

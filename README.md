@@ -41,7 +41,7 @@ The setup margin at SS is thinner than flow-09's +46.4 ps. The flow now times th
 
 | Revision | State | Cells added and moved | Record |
 |---|---|---|---|
-| ECO 1, writeback hold | Function fixed (design review rows 16 and 17 closed). The layout script places 285 cells and moves none, and the frozen, equivalence, RTL and crossings checks pass on its legalized database of flow-09. Its one route on flow-09 stopped with DRT-1231 after two of the router's passes (263 violations), and its retry was stopped for memory. Not routed. | 285 of 300 | `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
+| ECO 1, writeback hold | Function fixed (design review rows 16 and 17 closed). The layout script passes the frozen, equivalence, RTL and crossings checks on its legalized database of flow-09. Its route on flow-09 stopped with DRT-1231, and its route on flow-10's database (294 cells added, none moved) was still running when these figures were taken. Not signed off. | 294 of 300 on flow-10 (285 on flow-09) | `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
 | ECO 2, stall status | **Signed off on flow-10's database** (SIGNOFF PASS, 30 checks, with `make signoff-eco2` in the clean checkout). Setup +2.0 ps at SS, hold +5.0 ps at FF; own checks pass. | 39 of 300 (0 moved, 222 nets with new wires) | `runs/eco2-02-flow10.rst`, `runs/eco2-01.rst` |
 
 ## Building and testing
