@@ -85,5 +85,7 @@ Build results go to `build/`, which can be a link to a cache folder.
 - Utilization is 48.4% on the target check's count of standard cells and macros, which the plan's band is judged on. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.1%, 0.05 points over the band's edge.
 - Setup at SS is +2.4 ps on one `core_rst_n` path. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
 - Hold at the fast corner is +5.0 ps, a thin margin for the cluster's own timing of the block's ports.
-- The fix stage's retry after DRT-1231 has not been needed since the clock rules were taken off the kept nets, so it has not run.
+- `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09), and that attempt was stopped for memory, so it has never completed.
 - The timing models carry no OCV derate (see the integration notes).
+- The two late changes' layout scripts still share about 40 lines of placement and counting code that could move into `eco/eco_lib.tcl`.
+- The congestion map in `runs/` is flow-09's.
