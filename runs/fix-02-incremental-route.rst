@@ -53,8 +53,8 @@ Two changes followed:
 * Should the router still stop on a pin without access point, the net on that
   pin is routed again with the changed ones and the router runs once more.
   The pin is read from the router's log, because the Tcl error holds only the
-  message id (commit 5f9fea2). This retry has not been needed since, so it
-  has not run.
+  message id (commit 5f9fea2). In the fix stage this retry has not been needed since. ECO 1's first route
+  on flow-09 started it once, and that attempt was stopped for memory.
 
 fix-03: the repair routes clean
 -------------------------------
