@@ -88,4 +88,3 @@ Build results go to `build/`, which can be a link to a cache folder.
 - `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09), and that attempt was stopped for memory, so it has never completed.
 - The timing models carry no OCV derate (see the integration notes).
 - The two late changes' layout scripts still share about 40 lines of placement and counting code that could move into `eco/eco_lib.tcl`.
-- The congestion map in `runs/` is flow-10's fix database (`make flow-congestion-fix`: no GCell over 100%, mean 29.8%).
