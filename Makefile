@@ -21,7 +21,7 @@ help:
 	@echo "make model          the two protocol models (outside CI)"
 	@echo "make signoff        every stage to GDS and both late changes, then the whole sign-off and the"
 	@echo "                    project's own checks on each revision (signoff-base, signoff-eco1, signoff-eco2: one)"
-	@echo "                    (SIGNOFF_FLAGS=--record renews runs/signoff.csv)"
+	@echo "                    (SIGNOFF_FLAGS=--record renews runs/signoff.csv; make -j2 signoff overlaps the revisions)"
 	@echo "make views          hand-off views of a revision (REVISION=base, eco1 or eco2) in build/views/REVISION"
 	@echo "make check-views    checks of those views (check-views-cases: the spoiled views it must fail on);"
 	@echo "                    views-commit copies the small ones to views/REVISION"
@@ -46,20 +46,20 @@ early: place
 signoff_checks = \
 	$(MAKE) --no-print-directory views REVISION=$(3) || status=1; \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) || status=1; \
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) || status=1;
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) XCHECK_OUT=$(CHECKS_BUILD)/xcheck-$(3) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) SCAN_OUT=$(CHECKS_BUILD)/scan-$(3) || status=1; \
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) CHECK_OUT=$(CHECKS_BUILD)/targets-$(3) || status=1;
 
-signoff: fix eco1 eco2
-	status=0; \
-	$(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb,base) \
-	$(call signoff_checks,ackee_mdp_eco1,$(ECO_BUILD)/eco1/final.odb,eco1) \
-	$(call signoff_checks,ackee_mdp_eco2,$(ECO_BUILD)/eco2/final.odb,eco2) \
-	exit $$status
+# The three revisions are separate goals of a sub-make with -k, so that each is
+# judged even when another fails. With -j2, the base's sign-off and ECO 1's
+# layout run side by side once the base is built, then ECO 2's layout; at most
+# two detailed routes (about 20 GB each) run at once.
+signoff:
+	$(MAKE) --no-print-directory -k signoff-base signoff-eco1 signoff-eco2
 
 .PHONY: signoff-base signoff-eco1 signoff-eco2
-signoff-base: fix
+signoff-base: fix $(CHECKS_CELLS)
 	status=0; $(call signoff_checks,ackee_mdp,$(FLOW_BUILD)/fix.odb,base) exit $$status
 
-signoff-eco1 signoff-eco2: signoff-%: %
+signoff-eco1 signoff-eco2: signoff-%: % $(CHECKS_CELLS)
 	status=0; $(call signoff_checks,ackee_mdp_$*,$(ECO_BUILD)/$*/final.odb,$*) exit $$status

@@ -34,7 +34,7 @@ xcheck: $(CHECKS_CELLS)
 
 # SCAN SHIFT
 # The latest stitched database of the flow, unless SCAN_DB or SCAN_NETLIST is given.
-SCAN_OUT := $(CHECKS_BUILD)/scan
+SCAN_OUT ?= $(CHECKS_BUILD)/scan
 SCAN_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PROJECT)/build/flow/,fix.odb final.odb route.odb cts.odb place.odb global_place.odb)))
 SCAN_NETLIST ?=
 

@@ -24,7 +24,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # every SLVT cell is one that a path asked for.
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# -j1: the stages named on one command line run in order, even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_DIR=$(FLOW_PROJECT) WORK_HOME=$(FLOW_BUILD) \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) \
   VERILOG_FILES="$(FLOW_RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)"

@@ -9,7 +9,7 @@ RC_THREADS ?= 2
 RC_PLATFORM = $(FLOW_HOME)/platforms/asap7
 RC_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-RC_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(RC_PROJECT)/flow/config.mk \
+RC_ORFS = $(MAKE) -j1 --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(RC_PROJECT)/flow/config.mk \
   PROJECT_DIR=$(RC_PROJECT) WORK_HOME=$(RC_OUT)/orfs FLOW_VARIANT=base
 rc_setting = $(shell MAKEFLAGS= $(RC_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
 

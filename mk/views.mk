@@ -41,7 +41,7 @@ VIEWS_GDS_FILE = $(call views_path,$(VIEWS_GDS))
 VIEWS_ORIGIN = make views REVISION=$(REVISION) from $(patsubst $(VIEWS_PROJECT)/%,%,$(VIEWS_DB_FILE))
 
 # Liberty and extraction rules are taken from the flow's own settings.
-VIEWS_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(VIEWS_PROJECT)/flow/config.mk \
+VIEWS_ORFS = $(MAKE) -j1 --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(VIEWS_PROJECT)/flow/config.mk \
   PROJECT_DIR=$(VIEWS_PROJECT) WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=base
 views_setting = $(shell MAKEFLAGS= $(VIEWS_ORFS) $(addprefix print-,$(1)) | sed 's/^[A-Z_]*: //')
 VIEWS_LIBERTY_slow = SLOW_LIB_FILES
