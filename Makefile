@@ -13,7 +13,8 @@ include $(wildcard mk/*.mk)
 
 help:
 	@echo "make test           sign-off groups lock, design, bench, coverage and mutants"
-	@echo "make ci             test, the flow through placement, its checks and early sign-off (what CI runs)"
+	@echo "make ci             test, both late changes' lock, design and bench groups, the flow through"
+	@echo "                    placement, its checks and early sign-off (what CI runs)"
 	@echo "make synth ... final  the implementation flow, stage by stage"
 	@echo "make xcheck         four-state reset simulation of the RTL and a netlist"
 	@echo "make scan-shift     scan shift simulation through every chain"
@@ -33,7 +34,7 @@ test:
 
 # CONTINUOUS INTEGRATION
 
-ci: test flow-ci early check-floorplan
+ci: test eco1-ci eco2-ci flow-ci early check-floorplan
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)

@@ -68,7 +68,8 @@ define eco_netlist
 endef
 
 # TARGETS
-# ecoN-case runs the change's own testbench runs where every one of them must
+# ecoN-ci runs the change's lock, design and bench groups (what CI runs of it),
+# ecoN-test adds coverage and mutants. ecoN-case runs the change's own testbench runs where every one of them must
 # fail: on the unchanged RTL, and on the change with each patch of
 # eco/ecoN/cases/ applied (the third argument names them).
 define eco_targets
@@ -76,7 +77,7 @@ $(eval $(call eco_source,$(1),src,eco/$(1)/rtl.patch eco/$(1)/bench.patch,))
 $(eval $(call eco_source,$(1),case,eco/$(1)/bench.patch,$(2)))
 $(foreach case,$(3),$(eval $(call eco_source,$(1),$(case),eco/$(1)/rtl.patch eco/$(1)/bench.patch eco/$(1)/cases/$(case).patch,$(2))))
 
-.PHONY: $(1)-src $(1)-test $(1)-cells $(1)-crossings $(1)-case
+.PHONY: $(1)-src $(1)-ci $(1)-test $(1)-cells $(1)-crossings $(1)-case
 $(1)-src: $(ECO_BUILD)/$(1)/src.done
 
 $(ECO_BUILD)/$(1)/lib.done: $(ECO_LIBERTY)
@@ -84,6 +85,10 @@ $(ECO_BUILD)/$(1)/lib.done: $(ECO_LIBERTY)
 	mkdir -p $(ECO_BUILD)/$(1)/lib
 	for lib in $(ECO_LIBERTY); do zcat -f $$$$lib > $(ECO_BUILD)/$(1)/lib/$$$$(basename $$$$lib .gz) || exit 1; done
 	touch $$@
+
+$(1)-ci: $(1)-src
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
+	  --only lock,design,bench --out build/signoff/$(1)-ci
 
 $(1)-test: $(1)-src
 	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
