@@ -264,7 +264,31 @@ ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's da
      - -7 / -18 / -24, 41 / 44 / 44
      - -13 / -22 / -27, 47 / 49 / 48
 
-The table for ECO 1 is added from ``make views-timing REVISION=eco1`` once its database exists. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc.
+ECO 1's views (``make views-timing REVISION=eco1`` on its layout on flow-10's database) differ from the base by 2 ps or less, except at the ports below. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc, and the writeback and wait inputs now also feed the hold logic, so they must arrive earlier:
+
+.. list-table:: Port timing of ECO 1 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Base
+     - ECO 1
+   * - Writebacks and waits setup
+     - -186 / -156 / -135
+     - -45 / -61 / -68
+   * - ``coreN_wb_hold`` clock-to-output
+     - no arc (tied low)
+     - 515-567 / 381-414 / 304-327
+   * - ``core_rst_n`` setup, hold
+     - 126 / 119 / 123, 273 / 213 / 181
+     - 120 / 112 / 115, 292 / 218 / 180
+   * - ``scan_out[0:14]`` clock-to-output
+     - 535-815 / 394-600 / 313-477
+     - 535-811 / 394-597 / 313-474
+   * - ``scan_en`` setup
+     - 4592 / 3338 / 2786
+     - 4600 / 3338 / 2783
+
+With ECO 1 the writeback and wait inputs must be stable 141 ps earlier at the slow corner than in the base (setup -45 ps against -186 ps at the block's clock pin, the worst of the 360 ports), and their hold is unchanged. The cores' writeback and wait outputs therefore have about 141 ps less of the cycle with ECO 1.
 
 Models and what they leave out
 ------------------------------
