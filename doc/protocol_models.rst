@@ -1,7 +1,7 @@
 Protocol model notes
 ====================
 
-We check the message protocol of Ackee-MDP with two Murphi models written from the interface note. The message model holds one core's dispatcher, link, credit counts, staging buffer, picker and threads, and lets them act in any order, one event at a time. The pipeline model steps one core's write port, full/empty bits, read lookup and picker through the core clock, one edge at a time. Both are checked with rumur (Debian package ``rumur``, version 2025.02.02), which turns a model into a C program that visits every reachable state.
+Two Murphi models, written from the interface note, check the message protocol of Ackee-MDP. The message model holds one core's dispatcher, link, credit counts, staging buffer, picker and threads, and lets them act in any order, one event at a time. The pipeline model steps one core's write port, full/empty bits, read lookup and picker through the core clock, one edge at a time. Both are checked with rumur (Debian package ``rumur``, version 2025.02.02), which turns a model into a C program that visits every reachable state.
 
 Running the models
 ------------------
@@ -10,7 +10,7 @@ Running the models
 
 Deadlock detection is off because the environment can always act in both models. Progress is checked with liveness properties instead.
 
-One run of ``make model`` on this machine (Xeon at 2.0 GHz, two verifier threads) gave these figures. The whole target took 3 min 17 s, including the translation and compilation of 18 verifiers. Over our runs the message model took between 44 s and 51 s and the pipeline model between 24 s and 26 s.
+One run of ``make model`` on this machine (Xeon at 2.0 GHz, two verifier threads) gave these figures. The whole target took 3 min 17 s, including the translation and compilation of 18 verifiers. Over the runs made, the message model took between 44 s and 51 s and the pipeline model between 24 s and 26 s.
 
 .. list-table:: Results of ``make model``
    :header-rows: 1
@@ -253,11 +253,11 @@ Counterexamples
 
 The pipeline model found no counterexample on the design as the interface note specifies it. The message model found two.
 
-**A beat sent without a credit can be accepted.** Our first version of the message model bounded the dispatcher's credits and the pulses in flight by ``STAGING_DEPTH``. With that bound put back, the current model stops after 1,533 states with::
+**A beat sent without a credit can be accepted.** The first version of the message model bounded the dispatcher's credits and the pulses in flight by ``STAGING_DEPTH``. With that bound put back, the current model stops after 1,533 states with::
 
     write of out-of-range value into pulses within rule "credit pulse"
 
-In the trace a beat with a bad header is sent without a credit before the enable is set. One initial credit is pulsed, the beat is checked and uses that credit, and the credit is returned for the header error, so three pulses are in flight against a depth of two. The block counts a credit as outstanding from the edge at which it sets the pulse, one cycle before the dispatcher may use it. A beat sent in that window is accepted on the credit still on its way, the dispatcher ends up one credit over, and the error is flagged later on a beat that was sent correctly. This follows the interface note. We widened the dispatcher's counts by one and raise the unexpected-credit error only while no beat without a credit has been sent.
+In the trace a beat with a bad header is sent without a credit before the enable is set. One initial credit is pulsed, the beat is checked and uses that credit, and the credit is returned for the header error, so three pulses are in flight against a depth of two. The block counts a credit as outstanding from the edge at which it sets the pulse, one cycle before the dispatcher may use it. A beat sent in that window is accepted on the credit still on its way, the dispatcher ends up one credit over, and the error is flagged later on a beat that was sent correctly. This follows the interface note. The model's dispatcher counts were widened by one, and the model raises the unexpected-credit error only while no beat without a credit has been sent.
 
 **Occupancy and the owed count.** A freed entry adds its credit to the owed count one edge after the free. If the occupancy fell at the free, outstanding plus owed plus occupancy would be one short for that edge. The model keeps the occupancy count until the owed count rises, as decided below. Seeded fault 4 of the message model is the other reading, and it breaks the conservation invariant.
 
@@ -280,7 +280,7 @@ Each counterexample and seeded fault gives a case that can be replayed at the pi
 
 The testbench replays every case on core 0 with ``STAGING_DEPTH`` 3, as read from ``PARAMS``. Each case starts with core 0 idle and every credit at the dispatcher. Read results are checked against fixed values given by the case, and ``msg_credit[0]`` is checked in every cycle that the table names. The reference model is also compared with every read result and with ``msg_credit`` in every cycle, as in the rest of the bench.
 
-A ``CORE_STATUS`` read returns a snapshot taken at an edge that the bench cannot choose, so cases 1 and 2 are repeated, with the start of the case moved in steps of one core cycle, until the reads have shown every state that the case names. Every read is also judged against the states that the reference model held 1 to 14 fabric periods before it. For case 2 we take "a snapshot sampled at edge 7" to mean the state just after edge 7, which the snapshot register loads at edge 8.
+A ``CORE_STATUS`` read returns a snapshot taken at an edge that the bench cannot choose, so cases 1 and 2 are repeated, with the start of the case moved in steps of one core cycle, until the reads have shown every state that the case names. Every read is also judged against the states that the reference model held 1 to 14 fabric periods before it. For case 2 the bench takes "a snapshot sampled at edge 7" to mean the state just after edge 7, which the snapshot register loads at edge 8.
 
 .. list-table:: Testbench runs that replay the cases
    :header-rows: 1
@@ -326,7 +326,7 @@ A ``CORE_STATUS`` read returns a snapshot taken at an edge that the bench cannot
 Decisions
 ---------
 
-The interface note left these points open, and we chose as follows.
+The interface note left these points open, and they were settled as follows.
 
 * A dropped next message becomes current at the completion of the message before it and completes at the next edge, because the interface note completes a message at the first edge at which it is dropped while current. The write port is idle for that edge (case 8).
 * The occupancy count of a freed entry falls at the edge at which its credit is added to the owed count, one edge after the free, so that the conservation rule holds at every edge.
@@ -338,7 +338,7 @@ The interface note left these points open, and we chose as follows.
 Open questions on the interface note
 ------------------------------------
 
-* Credits says that outstanding plus owed plus occupancy equals ``STAGING_DEPTH`` at every edge, but a freed entry adds its credit one edge after the free. The note should say that the occupancy falls one edge after the free, together with the owed count, as we assumed.
+* Credits says that outstanding plus owed plus occupancy equals ``STAGING_DEPTH`` at every edge, but a freed entry adds its credit one edge after the free. The note should say that the occupancy falls one edge after the free, together with the owed count, as the models assume.
 * Delivery of a message, Completion, should say at which edge a next message that was dropped before it became current completes, and whether the write port idles for that edge.
-* Resets does not say whether ``core_rst_n`` also resets the cores. After a core reset every full bit is set. A thread that was waiting and keeps running would read its old a0 to a7 as ready. We ran a variant of the message model in which the reset leaves the threads running, and it failed after 106 states with the assertion "thread read a word that is neither its own message nor its own write". If the cores are not reset with the block, the integration notes need a rule that every thread waits again after a core reset.
+* Resets does not say whether ``core_rst_n`` also resets the cores. After a core reset every full bit is set. A thread that was waiting and keeps running would read its old a0 to a7 as ready. A variant of the message model was run in which the reset leaves the threads running, and it failed after 106 states with the assertion "thread read a word that is neither its own message nor its own write". If the cores are not reset with the block, the integration notes need a rule that every thread waits again after a core reset.
 * Message link says that a beat for a core that holds no outstanding credit is dropped and flagged. A beat sent without a credit in the cycle of a credit pulse, or in the cycle before it, is accepted, and the no-credit error is then flagged on a later beat that was sent correctly (case 1). The note could say that the error bit does not identify the offending beat.

@@ -2,8 +2,8 @@ Area added after synthesis on flow-09
 =====================================
 
 Utilization on flow-09's database is 49.1%, while the outline was sized for
-46% of the synthesized cells and macros. We split the cells that the flow
-added into classes to find which of them have a cause that can be removed.
+46% of the synthesized cells and macros. The cells that the flow
+added are split into classes to find which of them have a cause that can be removed.
 The band needs 49.0% or less, which is 11,684.9 um2 of the 23,846.8 um2 core,
 so at least 26.5 um2 must go.
 
@@ -142,8 +142,8 @@ uncertainty and the flow's 10 ps ``HOLD_SLACK_MARGIN`` are added. The
 clock tree log shows these endpoints (``msg_words_p1``, ``addr_p1``,
 ``writeback_addr``) at the top of the hold repair.
 
-The macro clocks are not a cause. Only 12 buffers feed macro pins. We timed
-``fix.odb`` with the sign-off extraction of the final database (the fix
+The macro clocks are not a cause. Only 12 buffers feed macro pins. ``fix.odb`` was timed
+with the sign-off extraction of the final database (the fix
 stage's ``SS.spef`` and ``FF.spef``, func mode, scan_en held low):
 
 .. list-table::
@@ -200,11 +200,11 @@ area, so the true figure after a run will differ.
      - valid only if the driving side guarantees that minimum, which these notes cannot show
    * - ``flow/config.mk`` line 57: ``HOLD_SLACK_MARGIN`` from 10 to 5
      - part of 282.6 um2
-     - hold FF at sign-off would fall towards +1.4 ps, so we do not recommend it
+     - hold FF at sign-off would fall towards +1.4 ps, so it is not recommended
 
 The first change alone covers the 26.5 um2 that the band needs, with room to
-spare. We could not estimate how many port hold buffers a given ``-min``
-value removes without a run.
+spare. How many port hold buffers a given ``-min``
+value removes could not be estimated without a run.
 
 Open points
 -----------
@@ -213,4 +213,4 @@ Open points
 * The hold groups use placement parasitics, so a pin near zero slack could
   fall in another group with the routed parasitics.
 * Smaller leaf buffers (``BUFx4`` in place of ``BUFx8``) or a larger sink
-  cluster might also save area, but we did not estimate by how much.
+  cluster might also save area, but by how much was not estimated.

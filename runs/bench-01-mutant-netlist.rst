@@ -18,8 +18,8 @@ the ten runs::
 Diagnosis
 ---------
 
-We read the RTL with the same Yosys commands (``read_slang``, ``proc``,
-``flatten``), wrote it back as Verilog and built the bench on it. The failure
+The RTL was read with the same Yosys commands (``read_slang``, ``proc``,
+``flatten``), written back as Verilog, and the bench was built on it. The failure
 was the same. Replacing one module at a time with its Yosys version showed
 that only ``mdp_full_empty`` failed. A side-by-side simulation of that module
 against its RTL, with 20,000 random cycles, found that the full bits never

@@ -100,8 +100,8 @@ Figures before routing
 
 The placement estimate is not close to sign-off on the base's long reset
 nets. On ``fix.odb`` itself it gives a worst setup of -28.7 ps and hold of
--8.4 ps, where signoff-04 read +46.4 and +6.4 ps. We therefore also timed the
-legalized database in a scratch OpenROAD session, which is not in the
+-8.4 ps, where signoff-04 read +46.4 and +6.4 ps. The
+legalized database was therefore also timed in a scratch OpenROAD session, which is not in the
 repository, with the sign-off SPEF of the base (full10) on every unchanged
 net and the estimate on the changed ones:
 
@@ -134,9 +134,9 @@ frozen,equiv,rtl,crossings`` (build/signoff/eco1-layout) passed all four::
            note: clock_tree: frozen.except allows 32 changes
 
 Its figures were ``cells_added`` 285, ``cells_moved`` 0, ``cells_resized`` 0
-and ``cells_removed`` 8. The script counts no removed cell. We take the 8 to
+and ``cells_removed`` 8. The script counts no removed cell. The 8 are taken to
 be the tie cells that drove ``coreN_wb_hold`` and now have no connection,
-but did not trace the figure. They stay placed, and the placement check
+but the figure was not traced. They stay placed, and the placement check
 passed.
 
 The project's own checks on the legalized database: xcheck with the changed

@@ -6,7 +6,7 @@ The first ECO 1 patch got two reads of a hold cycle wrong (design review rows 16
 Checks
 ------
 
-We wrote the hold rule into the interface note (Writeback hold) and then the reference model from it. In a hold cycle the model returns not-ready for the held writeback's register, x0 aside, and for a0-a7 of the held wait's thread. The ``writeback_hold`` run now expects not-ready for a0 of thread 5 of core 1 with the held wait of thread 5, and a new case on core 4 holds a writeback to x0 while x0 and x1 of the same thread are read.
+The hold rule was written into the interface note (Writeback hold), and the reference model then from it. In a hold cycle the model returns not-ready for the held writeback's register, x0 aside, and for a0-a7 of the held wait's thread. The ``writeback_hold`` run now expects not-ready for a0 of thread 5 of core 1 with the held wait of thread 5, and a new case on core 4 holds a writeback to x0 while x0 and x1 of the same thread are read.
 
 With the first RTL patch the run failed with 34 errors. It was built with Verilator by a scratch script outside sign-off (seed 1), and the first lines were:
 
@@ -58,7 +58,7 @@ Core 0 adds 35 cells and cores 1 to 7 add 37 each. The ingress, which the change
 Release bars
 ------------
 
-``signoff run`` with ``--release`` does not take ``--only``, so both configurations were run whole. Lock, design, bench, coverage and mutants passed for ECO 1 and ECO 2. At a release only the twelve runs of the design JSON count, and they reach 100% of lines and branches and catch 30 of 30 and 20 of 20 mutants for both changes, so no ECO run had to move into the design JSON. Those runs use the patched testbench, whose model checks ``wb_hold`` and every read in every cycle, and in our scratch Verilator runs of them (seed 1) they met about 3,400 hold cycles, 21 reads of a held wait's thread and two reads of x0 with x0 held.
+``signoff run`` with ``--release`` does not take ``--only``, so both configurations were run whole. Lock, design, bench, coverage and mutants passed for ECO 1 and ECO 2. At a release only the twelve runs of the design JSON count, and they reach 100% of lines and branches and catch 30 of 30 and 20 of 20 mutants for both changes, so no ECO run had to move into the design JSON. Those runs use the patched testbench, whose model checks ``wb_hold`` and every read in every cycle, and in scratch Verilator runs of them (seed 1), outside the repository, they met about 3,400 hold cycles, 21 reads of a held wait's thread and two reads of x0 with x0 held.
 
 Every layout check failed for want of a database, because neither change has a layout yet. Both verdicts were therefore SIGNOFF FAIL.
 

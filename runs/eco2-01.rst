@@ -11,7 +11,7 @@ Logic and placement
 -------------------
 
 The change was mapped by hand, because the new logic is small and the cones
-of the synthesis reach into the AHB slave's read multiplexer. We added 10
+of the synthesis reach into the AHB slave's read multiplexer. The script adds 10
 flops under the names that the synthesis gives them and 29 gates:
 
 * two OR chains over the 16 not-ready nets, taken at the inputs of their port
@@ -102,8 +102,8 @@ Three runs of ``make eco2`` reached the detailed router, and none finished.
 Each time the router had taken about 20 GB in its first iteration, while
 another route of this die ran beside it:
 
-* the first was stopped by us at 20% of iteration 0, when the other route
-  (21.7 GB) and ours left 3 GB available;
+* the first was stopped at 20% of iteration 0, when the other route
+  (21.7 GB) and this one left 3 GB available;
 * the second ended on a termination signal that this run did not send, at
   30% of iteration 0;
 * the third was stopped at 30% of iteration 0 (71 violations) by a watch on

@@ -98,8 +98,8 @@ faults and record had nothing to judge), and renewed the revision's rows of
 
 The frozen check kept ports, pins, pin order, outline, clock tree and
 placement, with the ten new flops excepted. It counts 222 nets with changed
-wires, 70 more than the 152 that ``eco_route`` handed to the router. We have
-not traced them; the router's passes after the third may rip up kept nets.
+wires, 70 more than the 152 that ``eco_route`` handed to the router. They have
+not been traced; the router's passes after the third may rip up kept nets.
 
 The project's own checks on ``build/eco2/final.odb`` in the same make run:
 four-state reset simulation 86 of 86, scan shift 16 of 16 chains, target

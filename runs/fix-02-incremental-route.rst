@@ -5,8 +5,8 @@ The fix stage repairs slew and capacitance on the final database with the
 sign-off parasitics, places only the new cells and routes only their nets
 again (``flow/scripts/fix.tcl``, ``flow/scripts/eco_route.tcl``). On flow-08
 (fix-01) its routing stopped with DRT-1231 on a register pin that the repair
-had not touched. Both late changes route their nets in the same way, so we
-ran the stage on flow-09's database until it routed a real repair.
+had not touched. Both late changes route their nets in the same way, so the
+stage was run on flow-09's database until it routed a real repair.
 
 flow-09 has no pin over its limits at sign-off, so both runs used
 ``ACKEE_FIX_TRIGGER=5``, which repairs a database with a pin within 5% of its
@@ -33,7 +33,7 @@ violations, and its second 113, although only three nets had changed. After
 The router's report of its second pass showed the cause. 111 of the 113
 violations were M2 spacing between the VDD or VSS rails and a clock net. Of the
 1,737 clock nets, 68 carry one of the tree's non-default rules (``CTS_NDR_*``,
-double spacing), and each of the five violating nets that we looked up had
+double spacing), and each of the five violating nets that were looked up had
 one. fix-03 below
 confirms it: without the rules the same database gave 3 violations. The other two were cut spacing on the new
 net. Read back from the database, those nets break their own rule's spacing
@@ -132,8 +132,8 @@ had no copy of the lock beside it, and that commit listed no committed views.
      - 0, 0
      - 0, 0
 
-The fast-corner hold fell by 0.5 ps. We have not traced which path moved,
-nor checked the repaired pin's new slew in the sign-off report.
+The fast-corner hold fell by 0.5 ps. Which path moved has not been traced,
+nor has the repaired pin's new slew in the sign-off report been read.
 
 The stage now triggers at the limits themselves (``set trigger 0`` in
 ``fix.tcl``), because each repair costs a pass of the router over the die.

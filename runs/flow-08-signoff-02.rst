@@ -66,7 +66,7 @@ The slew miss is the net ``stage_words[40]``, which a NOR2x1 at the west end
 drives past the staging registers of cores 0 and 4 to a buffer 99 um east. The flow's own
 extraction gives that pin 0.06 ns. The sign-off extraction gives the vias
 their resistance, which makes long nets slower, so the repair has to see its
-parasitics. We added a stage after the final one (``make fix``) that reads
+parasitics. A stage after the final one (``make fix``) now reads
 them, repairs slew and capacitance with a 5% margin, places only the new
 cells and routes their nets again.
 

@@ -5,9 +5,9 @@ The flow times and repairs the block on three kinds of parasitics. Placement
 and clock tree use the wire estimate of ``set_wire_rc``, the route stage uses
 the global-route estimate with the per-layer values of ``set_layer_rc``, and
 the final report extracts the routed wires with the kit's extraction rules.
-Sign-off extracts with the same rules after setting the cut resistances. We
-compared all of them with the sign-off extraction on flow-09's routed
-database, and fitted new layer values from it (``flow/scripts/rc.tcl``).
+Sign-off extracts with the same rules after setting the cut resistances. All
+of them were compared with the sign-off extraction on flow-09's routed
+database, and new layer values were fitted from it (``flow/scripts/rc.tcl``).
 
 ``make rc-correlation`` (``mk/rc.mk``) read ``build/flow/fix.odb`` and
 ``build/signoff/fix-input/parasitics/SS.spef``. That SPEF is the sign-off
@@ -387,8 +387,8 @@ close to the platform's.
 Worst setup slack in the same sessions (scan_en held low, OCV derates on):
 sign-off parasitics +38.9 ps, global-route estimate +36.4 ps with the
 platform's values and +56.3 ps with ``rc.tcl``, placement estimate -26.6 ps
-and -27.5 ps in the same order. These sessions do not reproduce signoff-04's +46.4 ps, and we
-did not look into the difference.
+and -27.5 ps in the same order. These sessions do not reproduce signoff-04's +46.4 ps, and the difference
+was not looked into.
 
 Not measured
 ------------

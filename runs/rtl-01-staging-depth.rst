@@ -2,7 +2,7 @@ rtl-01: cell count and the choice of STAGING_DEPTH
 =================================================
 
 The specification allows two to four staged messages per core and asks for
-the depth that comes nearest 50,000 placed cells. We counted the complete RTL
+the depth that comes nearest 50,000 placed cells. The complete RTL was counted
 at each depth with a generic Yosys synthesis (``synth -flatten``, no
 technology mapping), and at the planned depth also with the flow's own ASAP7
 synthesis and placement.
@@ -40,8 +40,8 @@ Each extra entry adds 2,048 staging flops and their input multiplexers, about
 synthesis to detailed placement, but the clock tree and the hold repair after
 it add several thousand more (flow-03 found about 7,000 hold endpoints at the
 fast corner before repair). Depth 3 therefore lands near 50,000 placed cells
-once the tree is built, and depth 4 would land near 60,000, so we keep the
-planned depth of 3.
+once the tree is built, and depth 4 would land near 60,000, so the
+planned depth of 3 is kept.
 
 The flop count at depth 3 is about 1,000 above the plan's 8,700. The 512
 write-through data flops and the 256 status snapshot flops account for most of
