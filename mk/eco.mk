@@ -137,7 +137,8 @@ $(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.cl
 # eco/eco2/layout.tcl edits the routed base database and routes the changed
 # nets. Its result is the fill database of the eco2 variant, from which ORFS
 # makes the final report, netlist and GDS. The stamp holds the content hash of
-# the base database, the scripts and the patches.
+# the base database, the scripts and the patches, and waits for the base
+# database, so that make -j builds the base first.
 ECO2_BUILD := $(ECO_BUILD)/eco2
 ECO2_BASE ?= $(ECO_PROJECT)/build/flow/fix.odb
 ECO2_CORES ?= 6
@@ -151,7 +152,7 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthes
 	  yosys -q -l $(ECO2_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
 	mv $@.new $@
 
-$(ECO2_BUILD)/layout.hash: FORCE
+$(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
 	@mkdir -p $(@D)
 	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/rc.tcl \
@@ -187,7 +188,7 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthes
 	  yosys -q -l $(ECO1_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
 	mv $@.new $@
 
-$(ECO1_BUILD)/layout.hash: FORCE
+$(ECO1_BUILD)/layout.hash: FORCE $(ECO1_BASE)
 	@mkdir -p $(@D)
 	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch \
 	  eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
