@@ -34,7 +34,7 @@ test:
 
 # CONTINUOUS INTEGRATION
 
-ci: test eco1-ci eco2-ci flow-ci early check-floorplan
+ci: test eco1-ci eco2-ci liberty-order-case flow-ci early check-floorplan
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
