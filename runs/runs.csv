@@ -24,3 +24,11 @@ flow-10,cts,33.6,0,9.9,0,,,,4beb8e7
 signoff-05,final,2.4,0,5.0,0,0,7039,47957,4beb8e7
 signoff-06,final,2.4,0,5.0,0,0,7039,47957,4beb8e7
 eco2-02,eco2,2.0,0,5.0,0,0,7045,47996,221cbaf
+release-01,final,2.4,0,5.0,0,0,7039,47957,b672150
+eco1-02,eco1,8.8,0,3.5,0,0,7079,48251,b672150
+release-01,eco1,8.8,0,3.5,0,0,7079,48251,8ed09c4
+release-01,eco2,2.0,0,5.0,0,0,7045,47996,8ed09c4
+signoff-07,eco1,8.8,0,3.5,0,0,7079,48251,8ed09c4
+signoff-08,final,2.4,0,5.0,0,0,7039,47957,8ed09c4
+signoff-09,final,2.4,0,5.0,0,0,7039,47957,e16e14d
+signoff-10,eco1,8.8,0,3.5,0,0,7079,48251,e16e14d

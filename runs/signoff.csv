@@ -15,6 +15,23 @@ ackee_mdp,setup_slack_ns,0.002353
 ackee_mdp,synth_cells,42114
 ackee_mdp,timed_endpoints,44616
 ackee_mdp,wire_length_um,376211
+ackee_mdp_eco1,bench_message_latency_cycles,5
+ackee_mdp_eco1,bench_messages_per_kcycle,1000
+ackee_mdp_eco1,bench_read_latency_cycles,4
+ackee_mdp_eco1,cell_area_um2,7078.75
+ackee_mdp_eco1,core_area_um2,23846.8
+ackee_mdp_eco1,die_area_um2,25654.5
+ackee_mdp_eco1,eco_cells,294
+ackee_mdp_eco1,excepted_endpoints,552
+ackee_mdp_eco1,exceptions,10
+ackee_mdp_eco1,hold_slack_ns,0.003542
+ackee_mdp_eco1,max_delays_ns,1.0667
+ackee_mdp_eco1,period_ns,1.0667
+ackee_mdp_eco1,power_mw,136.855
+ackee_mdp_eco1,setup_slack_ns,0.008848
+ackee_mdp_eco1,synth_cells,42884
+ackee_mdp_eco1,timed_endpoints,44760
+ackee_mdp_eco1,wire_length_um,378971
 ackee_mdp_eco2,bench_message_latency_cycles,5
 ackee_mdp_eco2,bench_messages_per_kcycle,977
 ackee_mdp_eco2,bench_read_latency_cycles,4
