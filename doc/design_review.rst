@@ -46,7 +46,7 @@ The plan was reviewed against the requirements alone before design work began, a
      - A one-cycle stall seen only through a 2.5 ns synchronizer is missed about half the time, sixteen nets into one synchronizer break the crossing rule, and the clear has no path back.
      - serious (ECO 2)
      - A core-domain sticky flop, a two-flop synchronizer to the status bit, and the clear returned through a second synchronizer.
-     - ECO 2 testbench run and crossings check (not built yet)
+     - ``stall_status`` run of the ECO 2 testbench and the crossings check of ECO 2's database (7 of 7 in release-01 and release-02)
    * - 8
      - The core presents a held wait again and the block takes it twice, so a second message can go to the same thread.
      - minor (ECO 1)
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements alone before design work began, a
      - A repeated trunk from the west pin reaches the slot taps between +27 and +137 ps, so port registers sit up to 71 ps from the mean arrival against the 53 ps allowed.
      - serious
      - The clock is carried to the die centre and distributed to the slots and the west end with equal delay.
-     - Clock check of the first full sign-off run and the project's skew script (not run yet)
+     - Clock check of every sign-off run (port spread 22.0 ps in signoff-09) and ``make check-targets`` (24.4 ps at SS in flow-11)
    * - 10
      - Staging for two cores in the centre band between the macros needs about 830 of 1,200 um2, 69% before the flow's growth and up to 100% at depth 4.
      - serious

@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-The base views come from flow-10's database, the base run made from a clean checkout. Neither late change has a routed database on it yet, so their views are not built. They are built and committed with the same commands once their databases exist.
+The committed views of all three revisions come from flow-10's databases: the base made from a clean checkout, and the late changes laid out on it by their scripts (eco1-02 and eco2-02). flow-11, the release run from a clean checkout, built the same base database bit for bit and rebuilt the views of every revision, and sign-off's ``rebuilt`` check compared them with the committed ones.
 
 Views
 -----
@@ -91,6 +91,8 @@ Timing models
 
 Each corner is written in an OpenROAD session of its own, in which only that corner's Liberty is loaded. With the slow and the fast corner in one session, the fast model was given the slow corner's clock-to-output, which would hide hold misses at the top.
 
+``write_timing_model`` writes the timing groups of ``scan_en``, which has arcs to both clocks, in an order that changed between two sessions on the same database (flow-11's first base sign-off failed ``rebuilt`` on it). ``scripts/liberty_order.py`` therefore sorts the timing groups of every pin by related pin and timing type, and refuses a file whose group structure it cannot read (``make liberty-order-case``).
+
 .. list-table:: Corners of the timing views
    :header-rows: 1
 
@@ -148,7 +150,7 @@ Checks
 
 ``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's. Both SDC files must name only ports and pins of the netlist, and neither may source a file, call ``at_mean_arrival`` or read the flow's settings. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
 
-On flow-10's database the base views pass all 30 lines of ``make check-views``, and the committed base views pass sign-off's ``rebuilt`` check (6 of 6 files in signoff-06, and again after the SDC header's wording changed, with ``signoff run signoff/ackee_mdp.toml --only rebuilt``). On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run again on flow-10's views.
+The views that flow-11 built of each revision pass all 30 lines of ``make check-views`` (base, ECO 1 and ECO 2, run after flow-11's sign-offs). The committed views of all three revisions pass sign-off's ``rebuilt`` check against the views that flow-11 built again from its own databases (signoff-09, signoff-10 and signoff-11, 6 of 6 files each). On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run again on flow-10's views.
 
 Port timing
 -----------
@@ -352,7 +354,6 @@ Cores 0 to 3 face the block's north edge and cores 4 to 7 its south edge. Each c
 Open points
 -----------
 
-* The ECO 1 views are not built yet, because that revision has no routed database. Until they are committed, sign-off's ``rebuilt`` check fails in the ECO 1 configuration. The ECO 2 views are committed (flow-10's database) and pass that check.
-* The base views will be built and committed again from the final base run.
 * The models carry no OCV derate (see above).
+* Hold at the fast corner is +5.0 ps inside the base and ECO 2 and +3.5 ps inside ECO 1. Flat timing of a block inside a top has been seen to read hold 4 to 6 ps worse than the block alone, so the cluster's flat timing may show hold misses inside the block at the fast corner. The margin is thin for that reason.
 * The ECO 1 hold contract waits on the core team's approval.

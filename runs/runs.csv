@@ -32,3 +32,7 @@ signoff-07,eco1,8.8,0,3.5,0,0,7079,48251,8ed09c4
 signoff-08,final,2.4,0,5.0,0,0,7039,47957,8ed09c4
 signoff-09,final,2.4,0,5.0,0,0,7039,47957,e16e14d
 signoff-10,eco1,8.8,0,3.5,0,0,7079,48251,e16e14d
+signoff-11,eco2,2.0,0,5.0,0,0,7045,47996,e16e14d
+release-02,final,2.4,0,5.0,0,0,7039,47957,e16e14d
+release-02,eco1,8.8,0,3.5,0,0,7079,48251,e16e14d
+release-02,eco2,2.0,0,5.0,0,0,7045,47996,e16e14d

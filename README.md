@@ -1,60 +1,67 @@
 # Ackee-MDP
 
-Ackee-MDP is the register-file message delivery port of an RPC core cluster. It holds the register files of eight eight-thread RV32 cores and writes the arguments of incoming RPC messages from the NIC's 272-bit credit-based link straight into the a0-a7 registers of a waiting thread. It is one flat ASAP7 block with 16 two-port 128 x 64 register-file macros, about 50,000 cells, a 937.5 MHz core clock and a 400 MHz AHB-Lite slave.
+Ackee-MDP is the register-file message delivery port of an RPC core cluster. It holds the register files of eight eight-thread RV32 cores and writes the arguments of incoming RPC messages from the NIC's 272-bit credit-based link straight into the a0-a7 registers of a waiting thread. It is one flat ASAP7 block with 16 two-port 128 x 64 register-file macros, about 50,000 cells, a 937.5 MHz core clock and a 400 MHz AHB-Lite slave. It ships in three revisions on one footprint: the base block, and two late changes laid out by script on its routed database, ECO 1 (writeback hold) and ECO 2 (stall status).
 
 ![Routed block](runs/routed.png)
 
-**Status: the base block and the ECO 2 revision are signed off; ECO 1 is not, and release 1.0 is not made.** flow-10 built the base with `make signoff` from a clean checkout of commit 4beb8e7, and in that run every sign-off check but the comparison of committed views passed (signoff-05), because the committed views were still flow-09's. The views of its database were then committed (8caf2fc) and the sign-off ran again on the same database and passed (signoff-06, SIGNOFF PASS, 29 checks, with `--record`). ECO 2 was then laid out by its script on that database in the same checkout and passed its own sign-off (SIGNOFF PASS, 30 checks, `make signoff-eco2`). The project's own checks pass on both. ECO 1's layout script passes the frozen, equivalence and crossings checks on its legalized database, but its route on flow-10's database had not finished when these figures were taken.
+## Release 1.0
 
-**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage only.
+**Signed off: the base, ECO 1 and ECO 2.** Each revision gave SIGNOFF PASS in its full sign-off with `--record` in flow-11, the run of `make signoff` from a clean checkout, and each passed `signoff run --release` in release-02 at commit e16e14d: the base and ECO 1 on flow-11's databases, ECO 2 on eco2-02's, which is bit for bit flow-11's. The project's own checks pass on each revision's database. No item is pending (`signoff/pending` is empty). The margins that are thin, the figures that are estimates and the checks that were sampled or not run are listed under Open items.
+
+Release 1.0 is the commit tagged `v1.0`; its build inputs are those of flow-11's commits (below).
+
+**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage, and added the late changes as patches and layout scripts.
 
 ## Targets and results
 
-The function figures and every implementation figure come from flow-10, the run of `make signoff` from a clean checkout (cloned at commit 4beb8e7, fix stage and own checks from b00f99f), and its sign-off runs signoff-05 and signoff-06, which gave the same figures on the same database. Each row names the run that gave it, and `runs/` holds the records (flow-10 in `runs/flow-10-clean-checkout.rst`). Later commits change the fix stage's routing and the late changes' scripts but no input of the stages up to the final database, and the fix stage takes flow-10's final database over unchanged, since no pin misses its limit.
+Every figure comes from flow-11 (`runs/flow-11-release.rst`): `make -j2 signoff FLOW_CORES=8 ECO1_CORES=6 ECO2_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in a fresh clone at commit b672150, moved to 5d30481 before the late changes' layouts and to 16c9fbb and e16e14d before the sign-offs; those commits change make targets, the Liberty views' ordering and committed views, but no input of a layout. Its sign-off runs are signoff-09 (base), signoff-10 (ECO 1) and signoff-11 (ECO 2; the recipe's steps run by hand after a layout killed once for memory, see the record), and `runs/signoff.csv` holds their recorded figures. flow-11's base database is bit for bit flow-10's, and its late changes' databases are those of eco1-02 and eco2-02. The own-check figures come from `make xcheck`, `scan-shift` and `check-targets` in the same runs.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained message rate | at least 834 per 1,000 cycles | 977 | signoff-05 (bench, workload run) |
-| Operand read latency | at most 4 cycles | 4 | signoff-05 (bench, all runs) |
-| All eight words readable after a beat | within 9 cycles | 5 | signoff-05 (bench, messages run) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff-05 |
-| Coverage of lines and branches | 90% each | 100%, 100% | signoff-05 |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +2.4 ps (TT +139.7, FF +207.1); every other path at least +31 ps | signoff-05 |
-| Hold, func and shift | 0 | +5.0 ps at FF, +14.4 ps at TT, +26.1 ps at SS | signoff-05 |
-| Setup, shift | 0 | +766.6 ps at SS | signoff-05 |
-| Port-register clock spread | 5% of the period (53 ps) | 22.0 ps (sign-off), 24.4 ps SS and 13.4 ps FF (own check) | signoff-05, `make check-targets` |
-| Cells | about 50,000 | 42,114 synthesized, 47,957 placed | signoff-05 |
-| Utilization | 46% within 3 points | 45.6% at the floorplan, 48.4% on the final database (49.1% with the 165 um2 of well taps counted, as sign-off's own figure does) | `make check-targets`, the area breakdown, signoff-06 |
-| Outline | 5:1, fixed at RTL freeze | core 345.0 x 69.1 um (23,847 um2), die 349.3 x 73.4 um (25,655 um2) | signoff-05 (die-area goal) |
-| SLVT share | at most 28% of cells | 0.0% | `make check-targets` on flow-10 |
-| Global-route overflow | 0 | 0 (19.9% of resources used) | flow-10 |
-| Router violations, DRC, LVS | 0, no marker, clean | 0, no marker, clean | signoff-05 |
-| Slew and capacitance | library limits | met (least slew slack 0.2% of the limit, at the fix stage) | signoff-05 |
-| Static IR drop | at most 2% (the block's share of 3%) | 0.94% | signoff-05 |
-| Power on the workload | | 137.0 mW (macros 114.8 mW, an estimate from the typical-only macro view) | signoff-05 |
+| Target | Limit | Base | ECO 1 | ECO 2 |
+|---|---|---|---|---|
+| Sustained message rate | at least 834 per 1,000 cycles | 977 | 1000 | 977 |
+| Operand read latency | at most 4 cycles | 4 | 4 | 4 |
+| All eight words readable after a beat | within 9 cycles | 5 | 5 | 5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage of lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +2.4 ps | +8.8 ps | +2.0 ps |
+| Setup, func, TT and FF | 0 | +139.7, +207.1 ps | +146.1, +216.1 ps | +139.6, +207.1 ps |
+| Setup, shift, SS | 0 | +766.6 ps | +766.7 ps | +766.6 ps |
+| Hold, func and shift, SS / TT / FF | 0 | +26.1 / +14.4 / +5.0 ps | +22.5 / +10.0 / +3.5 ps | +26.1 / +14.4 / +5.0 ps |
+| Port-register clock spread | 5% of the period (53 ps) | 22.0 ps | 22.0 ps | 22.0 ps |
+| Cells added or moved by the change | at most 300 | | 294 added, 0 moved | 39 added, 0 moved |
+| Frozen: macros, pins, pin order, outline, clock tree, placement | kept | | kept (new flops excepted) | kept (new flops excepted) |
+| Cells | about 50,000 | 42,114 synthesized, 47,957 placed | 48,251 placed | 47,996 placed |
+| Utilization (own target check; sign-off's figure with well taps) | 46% within 3 points | 48.4% (49.06%) | 48.5% (49.22%) | 48.4% (49.08%) |
+| Outline | 5:1, fixed at RTL freeze | core 345.0 x 69.1 um, die 349.3 x 73.4 um (25,655 um2) | same | same |
+| SLVT share | at most 28% of cells | 0.0% | 0.0% | 0.0% |
+| Router violations, DRC, LVS | 0, no marker, clean | 0, none, clean | 0, none, clean | 0, none, clean |
+| Slew and capacitance | library limits | met | met | met |
+| Static IR drop | at most 2% (the block's share of 3%) | 0.94% | 0.94% | 0.94% |
+| Power on the workload | | 137.0 mW | 136.9 mW | 137.0 mW |
+| Own checks: reset X-check, scan shift, targets | all pass | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 |
 
-Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW.
+Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW; the power figures include 114.8 mW of macro power from the same view. Sign-off's DRC deck ran on 56 of the die's 280 windows, and does not judge the markers in 18 rules that stock blocks also break (see Open items).
 
-The setup margin at SS is thinner than flow-09's +46.4 ps. The flow now times the block on parasitics fitted to sign-off's (the parasitics correlation record), where the platform's were about 20% pessimistic, and its repair no longer leaves that much in hand on the one reset path. flow-09's figures are not kept, because the current commit no longer builds its database.
+The setup margin at SS is thin on one `core_rst_n` path (+2.4 ps; every other path has at least +31 ps). The flow times the block on parasitics fitted to sign-off's (the parasitics correlation record), and its repair leaves little in hand on that path. In ECO 1 the same path has +8.8 ps; its route changed wires around that path, and the difference has not been traced.
 
 ### Late changes
 
-| Revision | State | Cells added and moved | Record |
+| Revision | Function | Layout | Record |
 |---|---|---|---|
-| ECO 1, writeback hold | Function fixed (design review rows 16 and 17 closed). The layout script passes the frozen, equivalence, RTL and crossings checks on its legalized database of flow-09. Its route on flow-09 stopped with DRT-1231, and its route on flow-10's database (294 cells added, none moved) was still running when these figures were taken. Not signed off. | 294 of 300 on flow-10 (285 on flow-09) | `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
-| ECO 2, stall status | **Signed off on flow-10's database** (SIGNOFF PASS, 30 checks, with `make signoff-eco2` in the clean checkout). Setup +2.0 ps at SS, hold +5.0 ps at FF; own checks pass. | 39 of 300 (0 moved, 222 nets with new wires) | `runs/eco2-02-flow10.rst`, `runs/eco2-01.rst` |
+| ECO 1, writeback hold | When a message pair has lost a core's write port three times running, `coreN_wb_hold` holds that core's writeback and wait for one cycle, so that the pair is written; reads that meet the held requests return not-ready. Design review rows 16 and 17 are closed | 32 flops, 237 gates and 25 hold buffers in the ECO strips beside each core's write arbiter, each core's new flops in that core's scan chain; 1,109 nets routed again, 3,175 router violations after the first pass, 0 after the sixth, 50 minutes on 6 threads | `runs/eco1-02-flow10.rst`, `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
+| ECO 2, stall status | `STALL[0]` at AHB address 0x04 records a not-ready read since the last clear | 10 flops and 29 gates at the west end, four core-clock flops spliced into scan chain 0 and six fabric-clock flops into chain 15; 152 nets routed again, 0 violations after the sixth pass, 44 minutes on 6 threads | `runs/eco2-02-flow10.rst`, `runs/eco2-01.rst` |
 
 ## Building and testing
 
-The project needs these tools on the PATH: the `signoff` sign-off command, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenROAD, Yosys with `read_slang`, Verilator 5 and Icarus Verilog. `make model` also needs rumur, which it installs from Debian when missing.
+The project needs these tools on the PATH: the `signoff` sign-off command, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog and `patch`. `make model` also needs rumur, which it installs from Debian when missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `make test`, then the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. This is what `.ci/run` calls. It does not run the late changes' checks, the layout or the full sign-off. |
+| `make ci` | The test command, and what `.ci/run` calls: `make test`, the lock, design and bench groups of both late changes (`make eco1-ci`, `eco2-ci`), the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. It takes about 20 minutes on 6 cores. It leaves the layout, the late changes' layouts and the full sign-off of every revision to `make signoff`. |
 | `make test` | `signoff run signoff/ackee_mdp.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix` repairs any slew or capacitance miss at the library limits with the sign-off parasitics and a 5% margin, or takes a clean final database over unchanged. |
 | `make eco1`, `eco2` | The late changes laid out by script on the base database (`build/flow/fix.odb`) into `build/ecoN/`. `eco1-placed` stops before routing. |
-| `make signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. It takes hours. |
+| `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout. In flow-11 the base took 2 hours 6 minutes on 8 threads, each late change's layout about an hour on 6, and each sign-off 30 to 45 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
 | `make xcheck`, `scan-shift`, `check-targets` | The project's own checks: four-state reset simulation, scan shift through every chain, and the targets that the sign-off command does not measure. |
 | `make views`, `check-views`, `views-commit` (`REVISION=base`, `eco1` or `eco2`) | The hand-off views of a revision in `build/views/REVISION`, their checks, and the copy of the small ones (LEF, Liberty, SDC) into `views/REVISION`, which the sign-off compares with the built ones. |
 | `make rc-correlation`, `area-breakdown` | The flow's parasitics against the sign-off extraction, and the added cell area by class. |
@@ -62,7 +69,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make flow-picture-STAGE`, `flow-congestion-STAGE` | The layout picture and the global-route congestion map of a stage's database. |
 | `make eco1-test`, `eco2-test`, `eco1-case`, `eco2-case` | The late changes' RTL and testbench patches applied to a copy, the function groups of their own sign-off configurations, and the bad inputs that must fail. |
 
-Build results go to `build/`, which can be a link to a cache folder.
+Build results go to `build/`, which can be a link to a cache folder. The release of a revision is judged with `signoff run signoff/CONFIG.toml --release` on its database once `make signoff` has built it.
 
 ## Layout of the repository
 
@@ -72,19 +79,23 @@ Build results go to `build/`, which can be a link to a cache folder.
 | `model/` | The reference model, the register-file macro's simulation model and the Murphi models |
 | `tb/` | The self-checking top-level testbench |
 | `flow/` | Constraints by mode, the ORFS configuration and the Tcl of each stage |
-| `signoff/` | The sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | The sign-off configurations of the three revisions, the locked limits and the list of open items |
 | `tests/` | The project's own checks and the bad inputs that each is seen to fail on |
-| `eco/` | The late changes as patches to the frozen RTL and testbench, with their scripts |
+| `eco/` | The late changes as patches to the frozen RTL and testbench, with their layout scripts |
+| `views/` | The committed hand-off views (LEF, Liberty at three corners, SDC by mode) of each revision |
 | `doc/` | Specification, interface, design review, integration notes and protocol model notes |
 | `runs/` | The run table, a record of each run that decided something, the recorded sign-off figures, the layout picture and the congestion map |
 
 ## Open items
 
-- ECO 1 is not signed off. Its route on flow-10's database (294 cells added, 1,109 nets routed again) had 3,175 violations after the router's first pass and was still running when these figures were taken. Its first route on flow-09's database stopped with DRT-1231. Its views are not built, so its sign-off's comparison of committed views fails until they are. Release 1.0 is not made.
-- The router leaves kept wires alone in its first three passes, so a late change's new cells and nets meet them in many places (ECO 1 on flow-09: 263 violations after two passes, 72 of them kept nets on new cells, then DRT-1231). `eco_route` now also routes again the kept nets whose M1 or M2 wires cross a new cell. With that, ECO 2 on flow-10 (152 nets, 78 of them such nets) went from 712 violations after the first pass to 20, 7, 2, 2 and 0, and routed in 44 minutes on 6 threads. ECO 1 has not been routed this way yet.
-- Utilization is 48.4% on the target check's count of standard cells and macros, which the plan's band is judged on. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.1%, 0.05 points over the band's edge.
-- Setup at SS is +2.4 ps on one `core_rst_n` path. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
-- Hold at the fast corner is +5.0 ps, a thin margin for the cluster's own timing of the block's ports.
-- `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09), and that attempt was stopped for memory, so it has never completed.
-- The timing models carry no OCV derate (see the integration notes).
-- The two late changes' layout scripts still share about 40 lines of placement and counting code that could move into `eco/eco_lib.tcl`.
+- **Thin setup.** Setup at SS is +2.4 ps in the base (+2.0 ps in ECO 2, +8.8 ps in ECO 1), on one `core_rst_n` path; every other base path has at least +31 ps. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
+- **Thin hold.** Hold at the fast corner is +5.0 ps in the base and ECO 2, and +3.5 ps in ECO 1 on a new scan link (`u_slice_1.u_arbiter.loss_q` to `wb_hold`). Flat timing of a block inside a top has been seen to read hold 4 to 6 ps worse than the block alone, so the cluster's own timing of the block may show misses at the fast corner. A larger hold margin needs a new base run and both layouts again.
+- **Utilization with well taps.** On the target check's count of standard cells and macros it is 48.4% (base and ECO 2) and 48.5% (ECO 1), inside 46% within 3 points. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.06%, 49.22% and 49.08%, just over the band's edge.
+- **`make -j2 signoff` in one piece.** In flow-11 its late changes' layouts failed at the start because their stamps hashed the base database before it existed; that is fixed, and the late changes and the sign-offs then ran as `make signoff-eco1`, `signoff-eco2` and `signoff-base` in the same checkout, with ECO 2's views, sign-off and own checks run by hand in the recipe's order after its first layout was killed for memory. The fixed target has not run from start to end in one make.
+- **DRC is sampled.** Sign-off ran the deck on 56 of the die's 280 windows of each revision (release-02), and it does not judge the 29,953 to 30,043 markers there (by revision) in 18 rules that stock blocks also break.
+- **Estimates.** Paths through the register-file macro, the slow and fast `core_clk` insertion delays, the macro power and the drop rest on the macro's typical-only view. The timing models carry no OCV derate (see the integration notes).
+- **ECO 1's nets.** The frozen check counts 1,188 nets with changed wires where `eco_route` routed 1,109 (ECO 2: 222 where 152 were routed). The difference has not been traced; the router's later passes may rip up kept nets.
+- **ECO 1 contract.** The hold contract of ECO 1 waits on the core team's approval (integration notes).
+- `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09) and been stopped for memory; no later route needed it, so it has never completed.
+- The two late changes' layout scripts share about 40 lines of placement and counting code that could move into `eco/eco_lib.tcl`.
+- The spoiled-view cases of `make check-views-cases` were last run on flow-09's views.
