@@ -8,7 +8,7 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 **Signed off: the base, ECO 1 and ECO 2.** Each revision gave SIGNOFF PASS in its full sign-off with `--record` in flow-11, the run of `make signoff` from a clean checkout, and each passed `signoff run --release` in release-02 at commit e16e14d: the base and ECO 1 on flow-11's databases, ECO 2 on eco2-02's, which is bit for bit flow-11's. The project's own checks pass on each revision's database. No item is pending (`signoff/pending` is empty). The margins that are thin, the figures that are estimates and the checks that were sampled or not run are listed under Open items.
 
-Release 1.0 is the commit tagged `v1.0`; its build inputs are those of flow-11's commits (below).
+Release 1.0 is commit 7d7d40d, tagged `v1.0`; its build inputs are those of flow-11's commits (below). Later commits change no build input unless the README says so.
 
 **RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage, and added the late changes as patches and layout scripts.
 
