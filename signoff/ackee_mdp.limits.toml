@@ -140,3 +140,12 @@ max = 9
 figure = "die_area_um2"
 min = 25650
 max = 25660
+
+# Release 1.1: margin for the cluster's flat timing, in every mode and corner
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
