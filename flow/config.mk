@@ -63,8 +63,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 # estimates (249 against 292 ps on the worst), so slew is repaired with that
 # margin.
 export SLEW_MARGIN = 15
+# Setup margin (ps) of every timing repair. Sign-off's goal is 20 ps at SS. The
+# repair at global route is the last one, and its estimate is optimistic on
+# long nets: on nets over 50 um the parasitics correlation record finds the
+# wire delay up to 17.0 ps short of sign-off's (about 15% of it), and the
+# worst path +17.4 ps better than sign-off (+56.3 against +38.9 ps). 20 ps of
+# goal and 17 ps of estimate error, rounded up, make 40 ps.
+export SETUP_SLACK_MARGIN = 40
+# Hold margin (ps) of the repairs before routing. Sign-off's goal is 10 ps at
+# FF. Release 1.0 repaired with 10 ps and sign-off found +5.0 ps, so routing
+# takes about 5 ps. A margin of 20 ps at global route added about 4,300 hold
+# buffers (+2.7% of cell area) to the 3,438 after the tree, over the
+# utilization band, so the margin stays at 10 ps and the endpoints that
+# routing takes below the goal are repaired on the routed database with
+# sign-off's parasitics (fix.tcl).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -52,7 +52,7 @@ $(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_CONFIG) $(FLOW_SDC) \
 $(eval $(call flow_stamp,floorplan,$(FLOW_STAMPS)/synth.hash $(FLOW_PROJECT)/flow/pin_order.txt \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl outline.tcl pins.tcl floorplan.tcl pdn.tcl),$(FLOW_STAMPS)/synth.hash))
 $(eval $(call flow_stamp,global_place,$(FLOW_STAMPS)/floorplan.hash \
-  $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl),$(FLOW_STAMPS)/floorplan.hash))
+  $(addprefix $(FLOW_SCRIPT_DIR)/,placement.tcl stitch.tcl reset_tree.tcl setup.tcl),$(FLOW_STAMPS)/floorplan.hash))
 $(eval $(call flow_stamp,place,$(FLOW_STAMPS)/global_place.hash $(FLOW_SCRIPT_DIR)/detail_place.tcl,$(FLOW_STAMPS)/global_place.hash))
 $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl),$(FLOW_STAMPS)/place.hash))
@@ -194,3 +194,13 @@ flow-congestion-%: FORCE
 	  || { tail -3 $(FLOW_LOGS)/$*_congestion.log; exit 1; }
 	klayout -zz -r $(FLOW_SCRIPT_DIR)/congestion_map.py -rd dump=$(FLOW_BUILD)/$*_congestion.txt \
 	  -rd image=$(FLOW_BUILD)/$*_congestion.png
+
+# HOLD ENDPOINTS
+# make flow-hold-route (or final, fix) lists the endpoints under 30 ps of hold
+# at FF in build/flow/hold_STAGE.txt; HOLD_SPEF names a folder with SS.spef and
+# FF.spef to use in place of the global-route estimate.
+flow-hold-%: FORCE
+	FLOW_CHECK_DB=$(FLOW_BUILD)/$*.odb HOLD_REPORT=$(FLOW_BUILD)/hold_$*$(if $(HOLD_SPEF),_spef).txt HOLD_LIMIT=30 \
+	  $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+	  $(ORFS) run NUM_CORES=4 RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/hold_endpoints.tcl RUN_LOG_NAME_STEM=hold_$*
+	@awk '{n[$$3]++} END {for (c in n) print c, n[c]}' $(FLOW_BUILD)/hold_$*$(if $(HOLD_SPEF),_spef).txt

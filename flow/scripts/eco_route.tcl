@@ -72,6 +72,11 @@ proc eco_route {nets drc_report {cells {}} {attempts 3}} {
     }
   }
   puts "eco_route: [llength $nets] nets routed again, $destroyed of them had wires"
+  # The list is kept beside the DRC report, to compare with the nets whose
+  # wires changed.
+  set list [open [file rootname $drc_report]_nets.txt w]
+  foreach net $nets { puts $list [$net getName] }
+  close $list
   global_route -end_incremental
 
   # CLOCK NON-DEFAULT RULES
@@ -127,6 +132,9 @@ proc eco_route {nets drc_report {cells {}} {attempts 3}} {
       }
       set net [$iterm getNet]
       puts "eco_route: pin $pin, net [$net getName] routed again"
+      set list [open [file rootname $drc_report]_nets.txt a]
+      puts $list [$net getName]
+      close $list
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -12,20 +12,40 @@ read_spef -corner slow $::env(ACKEE_FIX_SPEF)/SS.spef
 read_spef -corner fast $::env(ACKEE_FIX_SPEF)/FF.spef
 
 # BEFORE
-# A database with no miss at the library's limits, which are sign-off's, is
-# taken over unchanged, because any repair costs a full pass of the router
-# over the die (about 80 minutes). A repair keeps a 5% margin. Clock nets are
-# left to the tree, so a clock pin alone changes nothing. ACKEE_FIX_TRIGGER
-# (a percentage of the limit) repairs a database with pins that only come
-# near it, as in the trial of the stage's routing.
+# A database with no miss at the library's limits, which are sign-off's, and
+# with the hold goal met, is taken over unchanged, because any repair costs a
+# pass of the router over the die. Clock nets are left to the tree, so a clock
+# pin alone changes nothing.
+#
+# Slew and capacitance: a repair keeps a 5% margin. ACKEE_FIX_TRIGGER (a
+# percentage of the limit) repairs a database with pins that only come near
+# it, as in the trial of the stage's routing.
+#
+# Hold: sign-off's goal is 10 ps in every mode and corner. The flow repairs
+# hold before routing on estimated wires, and routing then takes a few ps at
+# some endpoints (release 1.0: from 10 ps of margin to +5.0 ps at FF). Here the
+# wires are sign-off's own, so the repair needs no allowance for estimate
+# error: a database under 12 ps (ACKEE_FIX_HOLD_TRIGGER) is repaired to 15 ps
+# (ACKEE_FIX_HOLD_MARGIN), which leaves 5 ps for the new cells' own wires.
+# The repair may not take setup below the setup goal of 20 ps.
 set trigger [expr {[info exists ::env(ACKEE_FIX_TRIGGER)] ? $::env(ACKEE_FIX_TRIGGER) : 0}]
+set hold_trigger [expr {[info exists ::env(ACKEE_FIX_HOLD_TRIGGER)] ? $::env(ACKEE_FIX_HOLD_TRIGGER) : 12}]
+set hold_margin [expr {[info exists ::env(ACKEE_FIX_HOLD_MARGIN)] ? $::env(ACKEE_FIX_HOLD_MARGIN) : 15}]
+set setup_goal 20
 set margin 5
 set slew [expr {100.0 * [sta::max_slew_check_slack_limit]}]
 set capacitance [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]
 puts [format "fix: least slew slack %.1f%% and capacitance slack %.1f%% of the limit" $slew $capacitance]
 report_check_types -max_slew -max_capacitance -violators
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
+puts [format "fix: worst hold slack %.1f ps, worst setup slack %.1f ps" $hold_before $setup_before]
+# The endpoints nearest the hold goal, for the record of what routing took.
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end -slack_max $hold_trigger
 file mkdir $::env(ACKEE_FIX_RESULTS)
-if {$slew >= $trigger && $capacitance >= $trigger} {
+set repair_slew [expr {$slew < $trigger || $capacitance < $trigger}]
+set repair_hold [expr {$hold_before < $hold_trigger}]
+if {!$repair_slew && !$repair_hold} {
   close [open $::env(ACKEE_FIX_RESULTS)/unchanged w]
   exit
 }
@@ -44,7 +64,17 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $margin -cap_margin $margin -verbose
+if {$repair_slew} {
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_goal -max_buffer_percent 10 -verbose
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} { incr hold_buffers }
+  }
+  puts "fix: hold repair added $hold_buffers cells"
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -81,5 +111,8 @@ global_connect
 check_placement -verbose
 
 # AFTER
+# The new cells' wires are estimated here; sign-off extracts them.
 report_check_types -max_slew -max_capacitance -violators
+puts [format "fix: worst hold slack %.1f ps, worst setup slack %.1f ps after the repair (new wires estimated)" \
+  [sta::worst_slack -min] [sta::worst_slack -max]]
 write_db $::env(ACKEE_FIX_RESULTS)/6_1_fill.odb

@@ -44,3 +44,14 @@ foreach {label from to} [list registers [all_registers -clock_pins] [all_registe
   puts "report: worst path from $label"
   report_checks -path_delay max -from $from -to $to -digits 1 -scenes slow -format full
 }
+
+# CORE RESET
+puts "report: worst path from core_rst_n"
+report_checks -path_delay max -from [get_ports core_rst_n] -digits 1 -scenes slow -format full_clock_expanded \
+  -fields {fanout cap slew}
+report_checks -path_delay min -from [get_ports core_rst_n] -digits 1 -scenes fast
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_cells }
+}
+puts "report: $hold_cells hold buffers"
