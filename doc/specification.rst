@@ -197,6 +197,45 @@ Clock distribution
 
 Macro clock pins sit behind clock gates and are scheduled early on purpose. The read path starts at the macro, so an early macro clock gives it time, and the macro inputs need 50 ps of hold that an early capture clock makes harder to meet only by the same amount. ``fabric_clk`` is a small tree at the west end.
 
+Reset distribution
+------------------
+
+``core_rst_n`` leaves a register of the cluster's reset controller and is budgeted 400 ps after the clock edge at the block's reference pin. Synthesis turns it into about 900 gate inputs of the synchronous resets (one inverter in the netlist makes 108 of them active high), spread over the whole row. After global placement they fall into the regions below.
+
+.. list-table:: Core reset sinks after global placement (flow-12)
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - West half (core *s*)
+     - East half (core *s+4*)
+   * - West end
+     - 17
+     - -
+     - -
+   * - Slot 0
+     - 271
+     - 176
+     - 95
+   * - Slot 1
+     - 266
+     - 95
+     - 171
+   * - Slot 2
+     - 94
+     - 64
+     - 30
+   * - Slot 3
+     - 252
+     - 166
+     - 86
+
+The reset is distributed by a tree built after global placement and before any timing repair. A trunk of BUFx12f buffers runs along the row from the west pin, with one buffer at the pin and one at the sink centroid of each region in x. Each trunk buffer drives the next one and its region's branch buffer (BUFx12f), which is placed at the region's sink centroid. The branch drives leaf buffers (BUFx4f, or INVx4 for the active-high sinks), each placed at the centroid of a cluster of at most 16 sinks. The script finds the sinks by walking the reset net through buffers and inverters, so it names no instance. The trunk nets are marked dont-touch, so neither repair puts a buffer or a hold delay on them. Hold delay for sinks whose clock comes late goes on their branch and leaf nets.
+
+The budget at SS follows from the period. Of 1,066.7 ps, the input delay takes 400 ps, the setup uncertainty 30 ps and the flop's setup about 25 ps, which leaves about 610 ps from the pin to the flop. The logic behind a reset gate takes up to about 200 ps (two gates, one of them with a fanout of 32), and a leaf with 16 sinks about 80 ps. This leaves about 330 ps for the trunk and the branch. A BUFx12f stage with 50 to 100 um of wire takes 25 to 70 ps, so the six trunk stages to slot 3 (about 300 um) take about 260 ps and the branch 30 ps, and the tree fits with about 40 ps in hand before any repair. At the clock tree the reset's worst path has +46.0 ps, against +28.6 ps for release 1.0's tree, which repair had built with the port's hold delay in front of every sink (flow-12).
+
+At FF the west-end sinks are nearest the pin, and their registers are clocked about 50 ps after the mean arrival. Their path through the trunk, branch and leaf takes about 75 ps, which gives +9.3 ps of hold before routing, so repair adds hold delay there on leaf nets only.
+
 Clock gating and scan
 ---------------------
 
@@ -232,6 +271,24 @@ The period is 1,066.7 ps with 30 ps of setup and 10 ps of hold uncertainty and 5
      - 50 ps setup and 50 ps hold at every corner.
    * - Clock-domain crossings
      - ``set_max_delay`` of one core period, no hold check.
+
+The block is signed off with 20 ps of setup slack and 10 ps of hold slack in every mode and corner, because the cluster times it flat and finds hold inside a block 4 to 6 ps worse than the block alone. The flow's repairs carry the margins below.
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - Repair
+     - Margin
+     - Derivation
+   * - Setup, after the clock tree and at global route
+     - 40 ps
+     - 20 ps of goal, and 17 ps by which the global-route estimate is optimistic on nets over 50 um (about 15% of their wire delay, parasitics correlation record), rounded up
+   * - Hold, after the clock tree and at global route
+     - 10 ps
+     - The goal. Routing then takes about 5 ps at some endpoints. A margin of 20 ps added about 4,300 hold buffers at global route (2.7% of cell area), more than the utilization band allows.
+   * - Hold, on the routed database
+     - 15 ps, when any endpoint is under 12 ps
+     - The goal and 5 ps for the wires of the new cells, on sign-off's own parasitics
 
 Power and IR drop
 -----------------

@@ -78,6 +78,12 @@ export SETUP_SLACK_MARGIN = 40
 # routing takes below the goal are repaired on the routed database with
 # sign-off's parasitics (fix.tcl).
 export HOLD_SLACK_MARGIN = 10
+# Hold margin (ps) of the late changes' own repair of their new registers and
+# scan links. They are routed once and not repaired after routing, and their
+# check runs on the placement estimate. In release 1.0 a new scan link that
+# had at least 15 ps there came out at +3.5 ps at sign-off, so the margin is
+# the goal of 10 ps and that 11.5 ps of error, rounded up.
+export ACKEE_ECO_HOLD_MARGIN = 22
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

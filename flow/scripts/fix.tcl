@@ -1,15 +1,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(ACKEE_FUNC_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 # The sign-off extraction's via resistances make long nets slower than the
 # flow's own extraction does (0.32 ns against 0.06 ns at one buffer input), so
 # its parasitics of the final database are read here.
 read_spef -corner slow $::env(ACKEE_FIX_SPEF)/SS.spef
 read_spef -corner fast $::env(ACKEE_FIX_SPEF)/FF.spef
+
+# The SDC is read once the parasitics are in, so that the port budgets count
+# from the register that sign-off's own parasitics put nearest the mean clock
+# arrival, as sign-off's do.
+set ::clock_tree_built 1
+read_sdc $::env(ACKEE_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # BEFORE
 # A database with no miss at the library's limits, which are sign-off's, and
