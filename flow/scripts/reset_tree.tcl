@@ -119,8 +119,11 @@ proc reset_tree::make_buffer {name master_name x y} {
   return $inst
 }
 
+# A net named like its driver breaks the written netlist, because Verilog
+# keeps nets and instances in one name space, so sign-off then finds the net
+# without parasitics.
 proc reset_tree::make_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_out]
 }
 
 proc reset_tree::drive {inst net} {
