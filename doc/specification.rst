@@ -287,8 +287,8 @@ The block is signed off with 20 ps of setup slack and 10 ps of hold slack in eve
      - 10 ps
      - The goal. Routing then takes about 5 ps at some endpoints. A margin of 20 ps added about 4,300 hold buffers at global route (2.7% of cell area), more than the utilization band allows.
    * - Hold, on the routed database
-     - 15 ps, when any endpoint is under 12 ps
-     - The goal and 5 ps for the wires of the new cells, on sign-off's own parasitics
+     - 12 ps, when any endpoint is under 12 ps
+     - The goal and 2 ps for the new cells' wires, on sign-off's own parasitics. Repair stops at its margin, so about a thousand endpoints sit just above 10 ps at global route, and routing moves them by 0.5 to 1 ps on average and by up to 8 ps at input ports. On flow-12's database 201 endpoints were under 10 ps and 1,379 under 12 ps (1,191 scan links, 151 input ports, 34 macro pins). A margin of 15 ps would have repaired about 6,000.
 
 Power and IR drop
 -----------------

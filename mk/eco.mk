@@ -215,3 +215,29 @@ eco1-placed: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
 	cd $(ECO_PROJECT) && ECO1_PLACED_ONLY=1 ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v \
 	  ECO1_PLACED=$(ECO1_BUILD)/placed.odb $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco1/layout.tcl \
 	  RUN_LOG_NAME_STEM=eco1_placed
+
+# CHANGED WIRES
+# eco/trace_nets.tcl compares the wires of two databases and sets the nets
+# that changed against the list that eco_route routed again. TRACE_REVISION
+# picks the pair: eco1 or eco2 on the base database, or fix on the final one.
+# The target builds nothing, so the databases must exist.
+TRACE_REVISION ?= eco1
+TRACE_BEFORE_eco1 = $(ECO1_BASE)
+TRACE_AFTER_eco1 = $(ECO1_BUILD)/final.odb
+TRACE_NETS_eco1 = $(ECO1_BUILD)/orfs/reports/asap7/ackee_mdp/eco1/eco1_drc_nets.txt
+TRACE_BEFORE_eco2 = $(ECO2_BASE)
+TRACE_AFTER_eco2 = $(ECO2_BUILD)/final.odb
+TRACE_NETS_eco2 = $(ECO2_BUILD)/orfs/reports/asap7/ackee_mdp/eco2/eco2_drc_nets.txt
+TRACE_BEFORE_fix = $(FLOW_BUILD)/final.odb
+TRACE_AFTER_fix = $(FLOW_BUILD)/fix.odb
+TRACE_NETS_fix = $(FLOW_REPORTS)/7_fix_drc_nets.txt
+TRACE_BEFORE ?= $(TRACE_BEFORE_$(TRACE_REVISION))
+TRACE_AFTER ?= $(TRACE_AFTER_$(TRACE_REVISION))
+TRACE_NETS ?= $(TRACE_NETS_$(TRACE_REVISION))
+TRACE_REPORT ?= $(ECO_BUILD)/trace/$(TRACE_REVISION).txt
+
+.PHONY: trace-nets
+trace-nets:
+	mkdir -p $(dir $(TRACE_REPORT))
+	cd $(ECO_PROJECT) && TRACE_BEFORE=$(TRACE_BEFORE) TRACE_AFTER=$(TRACE_AFTER) TRACE_NETS=$(TRACE_NETS) \
+	  TRACE_REPORT=$(TRACE_REPORT) $(OPENROAD_EXE) -no_init -no_splash -exit -threads 2 eco/trace_nets.tcl

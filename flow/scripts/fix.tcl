@@ -29,12 +29,14 @@ set_propagated_clock [all_clocks]
 # hold before routing on estimated wires, and routing then takes a few ps at
 # some endpoints (release 1.0: from 10 ps of margin to +5.0 ps at FF). Here the
 # wires are sign-off's own, so the repair needs no allowance for estimate
-# error: a database under 12 ps (ACKEE_FIX_HOLD_TRIGGER) is repaired to 15 ps
-# (ACKEE_FIX_HOLD_MARGIN), which leaves 5 ps for the new cells' own wires.
+# error, and a database under 12 ps (ACKEE_FIX_HOLD_TRIGGER) is repaired to
+# 12 ps (ACKEE_FIX_HOLD_MARGIN). A margin of 15 ps found 5,962 endpoints to
+# repair on flow-12's database and had added 2,300 buffers (1.4% of cell area)
+# before it was stopped, more than the utilization band leaves.
 # The repair may not take setup below the setup goal of 20 ps.
 set trigger [expr {[info exists ::env(ACKEE_FIX_TRIGGER)] ? $::env(ACKEE_FIX_TRIGGER) : 0}]
 set hold_trigger [expr {[info exists ::env(ACKEE_FIX_HOLD_TRIGGER)] ? $::env(ACKEE_FIX_HOLD_TRIGGER) : 12}]
-set hold_margin [expr {[info exists ::env(ACKEE_FIX_HOLD_MARGIN)] ? $::env(ACKEE_FIX_HOLD_MARGIN) : 15}]
+set hold_margin [expr {[info exists ::env(ACKEE_FIX_HOLD_MARGIN)] ? $::env(ACKEE_FIX_HOLD_MARGIN) : 12}]
 set setup_goal 20
 set margin 5
 set slew [expr {100.0 * [sta::max_slew_check_slack_limit]}]

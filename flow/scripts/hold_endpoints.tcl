@@ -5,16 +5,20 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FLOW_CHECK_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(ACKEE_FUNC_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 if {[info exists ::env(HOLD_SPEF)]} {
   read_spef -corner slow $::env(HOLD_SPEF)/SS.spef
   read_spef -corner fast $::env(HOLD_SPEF)/FF.spef
 } else {
+  source $::env(PROJECT_DIR)/flow/scripts/route.tcl
+  global_route
   estimate_parasitics -global_routing
 }
+
+# Read once the parasitics are in, as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(ACKEE_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 proc endpoint_class {path} {
   set end [get_property $path endpoint]
