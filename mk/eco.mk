@@ -133,6 +133,16 @@ endef
 
 $(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.clear_ack))
 
+# BASE EXTRACTION
+# The changes judge the hold of their new paths on sign-off's extraction of the
+# base, which reads the base from build/flow/fix.odb.
+define eco_base_extraction
+	test "$(abspath $(1))" = "$(abspath $(ECO_PROJECT)/build/flow/fix.odb)" || \
+	  { echo "$(2): the base extraction reads build/flow/fix.odb, not $(1)"; exit 1; }
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=fix -j $(3) --only parasitics \
+	  --out build/signoff/$(2)-base > /dev/null || { echo "$(2): the extraction of the base failed"; exit 1; }
+endef
+
 # LAYOUT OF ECO 2
 # eco/eco2/layout.tcl edits the routed base database and routes the changed
 # nets. Its result is the fill database of the eco2 variant, from which ORFS
@@ -154,14 +164,15 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthes
 
 $(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch \
+	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch flow/config.mk \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/rc.tcl \
 	  flow/scripts/eco_route.tcl flow/constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 layout inputs changed"; fi
 
 $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
 	rm -rf $(ECO2_BUILD)/orfs $@ $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
-	cd $(ECO_PROJECT) && ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
+	$(call eco_base_extraction,$(ECO2_BASE),eco2,$(ECO2_CORES))
+	cd $(ECO_PROJECT) && ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco2-base/parasitics ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco2/layout.tcl RUN_LOG_NAME_STEM=eco2_layout
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	$(ECO2_ORFS) do-6_report do-gds
@@ -190,14 +201,15 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthes
 
 $(ECO1_BUILD)/layout.hash: FORCE $(ECO1_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch \
-	  eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
+	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch flow/config.mk \
+	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
 	  flow/constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco1 layout inputs changed"; fi
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
 	rm -rf $(ECO1_BUILD)/orfs $@ $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
-	cd $(ECO_PROJECT) && ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v ECO1_PLACED=$(ECO1_BUILD)/placed.odb \
+	$(call eco_base_extraction,$(ECO1_BASE),eco1,$(ECO1_CORES))
+	cd $(ECO_PROJECT) && ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco1-base/parasitics ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v ECO1_PLACED=$(ECO1_BUILD)/placed.odb \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ECO1_ORFS) do-6_report do-gds

@@ -9,17 +9,11 @@ read_sdc $::env(ACKEE_FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/scripts/rc.tcl
 
-set db [ord::get_db]
-set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set change eco1
 source $::env(PROJECT_DIR)/eco/eco_lib.tcl
 
-# START STATE
-array set start {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set start([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+array set start [eco_start_state]
 
 remove_fillers
 source $::env(PROJECT_DIR)/flow/scripts/route.tcl
@@ -249,75 +243,26 @@ proc eco_input_tail {name} {
 }
 
 # NEW CELLS
-# Register names and clocks come from the synthesis of the changed RTL, so
-# that equivalence matches the layout's registers by name.
-set synthesis [open $::env(ECO1_SYNTH)]
-set text [read $synthesis]
-close $synthesis
-array set synthesized {}
-foreach {match name clock} [regexp -all -inline {DFFHQN\w+\s+\\(\S+)\s+\(\s*\.CLK\(\s*([^)\s]+)\s*\)} $text] {
-  set synthesized([eco_register_name $name]) [list $name $clock]
-}
-unset text
-
-set new_flops {}
-set new_gates {}
-array set domain {}
+# Each core's cells and nets carry its number in their names.
+array set synthesized [eco_synthesized $::env(ECO1_SYNTH)]
 array set core_of {}
-set touched [dict create]
 
-proc eco_touch {net} {
-  global touched
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-}
-
-proc eco_flop {core register} {
-  global synthesized db block new_flops domain core_of
-  set register u_slice_$core.$register
-  if {![info exists synthesized($register)]} {
-    utl::error FLW 946 "the synthesis of the change has no register $register"
-  }
-  lassign $synthesized($register) name clock
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
-  [$inst findITerm QN] connect [odb::dbNet_create $block "eco1_[string map {. _} $register]_qn"]
-  lappend new_flops $inst
-  set domain($inst) $clock
+proc eco_core_flop {core register} {
+  global core_of
+  set inst [eco_flop u_slice_$core.$register]
   set core_of($inst) $core
   return $inst
 }
 
-proc eco_gate {core master name pins} {
-  global db block new_gates core_of
-  if {![string match *_ASAP7_* $master]} { set master ${master}_ASAP7_75t_L }
-  set inst [odb::dbInst_create $block [$db findMaster $master] eco1_core${core}_${name}_gate]
-  foreach {pin net} $pins {
-    if {$net eq "NULL" || $net eq ""} { utl::error FLW 947 "[$inst getName]/$pin has no net" }
-    [$inst findITerm $pin] connect $net
-    eco_touch $net
-  }
-  lappend new_gates $inst
+proc eco_core_gate {core master name pins} {
+  global core_of
+  set inst [eco_gate $master core${core}_$name $pins]
   set core_of($inst) $core
   return $inst
 }
 
-proc eco_net {core name} {
-  return [odb::dbNet_create [ord::get_db_block] eco1_core${core}_$name]
-}
-
-proc qn {inst} { return [[$inst findITerm QN] getNet] }
-
-proc d {inst} {
-  set net [odb::dbNet_create [ord::get_db_block] "eco1_[string map {. _} [eco_register_name [$inst getName]]]_d"]
-  [$inst findITerm D] connect $net
-  return $net
-}
-
-# Moves a pin to another net
-proc eco_rewire {iterm net} {
-  eco_touch [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  eco_touch $net
+proc eco_core_net {core name} {
+  return [eco_net core${core}_$name]
 }
 
 # A gate put in front of a register's D pin, with the old D net on pin A
@@ -325,9 +270,9 @@ proc eco_gate_d {core register master name pins} {
   global registers
   set pin [$registers(u_slice_$core.$register) findITerm D]
   set old [$pin getNet]
-  set new [eco_net $core ${name}_d]
+  set new [eco_core_net $core ${name}_d]
   eco_rewire $pin $new
-  eco_gate $core $master $name [concat [list A $old] $pins [list Y $new]]
+  eco_core_gate $core $master $name [concat [list A $old] $pins [list Y $new]]
   return $old
 }
 
@@ -391,10 +336,17 @@ for {set core 0} {$core < 8} {incr core} {
     if {$pair_kept eq ""} { utl::error FLW 963 "core $core: no pair waiting net" }
   }
 
+  # The core reset is taken from the net nearest the register's gate, a leaf
+  # of the reset tree. Nets further up are branch and trunk nets of the tree,
+  # and the trunk nets are dont-touch.
   set old_valid_d [[$registers($slice.u_arbiter.writeback_valid) findITerm D] getNet]
   set reset_n ""
   foreach iterm [eco_fanin_pins $old_valid_d 3] {
-    if {[eco_value [$iterm getNet]] == [eco_value [eco_port_net core_rst_n]]} { set reset_n [$iterm getNet] }
+    set net [$iterm getNet]
+    if {[eco_value $net] == [eco_value [eco_port_net core_rst_n]] && ![$net isDoNotTouch]} {
+      set reset_n $net
+      break
+    }
   }
   if {$reset_n eq ""} { utl::error FLW 964 "core $core: no core reset net beside the writeback valid" }
 
@@ -491,47 +443,47 @@ for {set core 0} {$core < 8} {incr core} {
   }
 
   # Arbiter registers
-  set loss_q [eco_flop $core u_arbiter.loss_q]
-  set hold_q [eco_flop $core u_arbiter.wb_hold]
-  set held_q [eco_flop $core u_arbiter.held_writeback]
-  set seen_q [eco_flop $core u_full_empty.wait_seen_p1]
+  set loss_q [eco_core_flop $core u_arbiter.loss_q]
+  set hold_q [eco_core_flop $core u_arbiter.wb_hold]
+  set held_q [eco_core_flop $core u_arbiter.held_writeback]
+  set seen_q [eco_core_flop $core u_full_empty.wait_seen_p1]
 
   # A writeback not to x0 at the pins
-  set address_any [eco_net $core wb_address_any]
-  set writes_n [eco_net $core wb_writes_n]
-  eco_gate $core OR5x1 wb_address_any [list A [lindex $wb_addr 0] B [lindex $wb_addr 1] C [lindex $wb_addr 2] \
+  set address_any [eco_core_net $core wb_address_any]
+  set writes_n [eco_core_net $core wb_writes_n]
+  eco_core_gate $core OR5x1 wb_address_any [list A [lindex $wb_addr 0] B [lindex $wb_addr 1] C [lindex $wb_addr 2] \
     D [lindex $wb_addr 3] E [lindex $wb_addr 4] Y $address_any]
-  eco_gate $core NAND2x1 wb_writes_n [list A $wb_valid B $address_any Y $writes_n]
-  eco_gate $core NOR2x1 held_writeback_d [list A [qn $hold_q] B $writes_n Y [d $held_q]]
+  eco_core_gate $core NAND2x1 wb_writes_n [list A $wb_valid B $address_any Y $writes_n]
+  eco_core_gate $core NOR2x1 held_writeback_d [list A [qn $hold_q] B $writes_n Y [d $held_q]]
 
   # The pair lost the port
   set loss [d $loss_q]
   if {$pair_waiting ne ""} {
-    eco_gate $core AND2x2 loss [list A $pair_waiting B $busy_p Y $loss]
+    eco_core_gate $core AND2x2 loss [list A $pair_waiting B $busy_p Y $loss]
   } else {
-    set kept_busy_n [eco_net $core kept_busy_n]
-    eco_gate $core NAND2x1 kept_busy_n [list A $pair_kept B $busy_p Y $kept_busy_n]
-    eco_gate $core NOR2x1 loss [list A $current_valid_qn B $kept_busy_n Y $loss]
+    set kept_busy_n [eco_core_net $core kept_busy_n]
+    eco_core_gate $core NAND2x1 kept_busy_n [list A $pair_kept B $busy_p Y $kept_busy_n]
+    eco_core_gate $core NOR2x1 loss [list A $current_valid_qn B $kept_busy_n Y $loss]
   }
 
   # A wait of the pair's thread at the pins
   set thread_equal {}
   foreach bit {0 1 2} {
-    set net [eco_net $core wait_thread_equal_$bit]
-    eco_gate $core XOR2x2 wait_thread_equal_$bit [list A [lindex $wait_thread $bit] \
+    set net [eco_core_net $core wait_thread_equal_$bit]
+    eco_core_gate $core XOR2x2 wait_thread_equal_$bit [list A [lindex $wait_thread $bit] \
       B [eco_qn "$slice.u_picker.pair_thread\[$bit\]"] Y $net]
     lappend thread_equal $net
   }
-  set pair_wait [eco_net $core pair_wait]
-  eco_gate $core AND4x1 pair_wait [list A $wait_valid B [lindex $thread_equal 0] C [lindex $thread_equal 1] \
+  set pair_wait [eco_core_net $core pair_wait]
+  eco_core_gate $core AND4x1 pair_wait [list A $wait_valid B [lindex $thread_equal 0] C [lindex $thread_equal 1] \
     D [lindex $thread_equal 2] Y $pair_wait]
 
   # Hold
-  set loss_kept_n [eco_net $core loss_kept_n]
-  set repeat_n [eco_net $core repeat_n]
-  eco_gate $core NAND3x1 loss_kept_n [list A $reset_n B $loss C [qn $hold_q] Y $loss_kept_n]
-  eco_gate $core OR2x2 repeat_n [list A [qn $loss_q] B $writes_n Y $repeat_n]
-  eco_gate $core NOR3x1 hold_d [list A $pair_wait B $loss_kept_n C $repeat_n Y [d $hold_q]]
+  set loss_kept_n [eco_core_net $core loss_kept_n]
+  set repeat_n [eco_core_net $core repeat_n]
+  eco_core_gate $core NAND3x1 loss_kept_n [list A $reset_n B $loss C [qn $hold_q] Y $loss_kept_n]
+  eco_core_gate $core OR2x2 repeat_n [list A [qn $loss_q] B $writes_n Y $repeat_n]
+  eco_core_gate $core NOR3x1 hold_d [list A $pair_wait B $loss_kept_n C $repeat_n Y [d $hold_q]]
 
   # The hold leaves by the tie cell's port net, and the tie cell stays
   # unconnected in its place.
@@ -541,21 +493,21 @@ for {set core 0} {$core < 8} {incr core} {
     utl::error FLW 966 "core${core}_wb_hold is not tied low in the base"
   }
   $tie disconnect
-  eco_gate $core INVx2 wb_hold [list A [qn $hold_q] Y $hold_port]
+  eco_core_gate $core INVx2 wb_hold [list A [qn $hold_q] Y $hold_port]
 
   # Pin registers of the writeback and the wait. The valids are gated where
   # they leave their port buffers, because the core reset meets them later
   # and has the least slack of the pin registers' paths.
   foreach name {wb_valid wait_valid} {
-    set gated [eco_net $core ${name}_gated]
-    eco_gate $core AND2x2 ${name}_gate [list A [set $name] B [qn $hold_q] Y $gated]
+    set gated [eco_core_net $core ${name}_gated]
+    eco_core_gate $core AND2x2 ${name}_gate [list A [set $name] B [qn $hold_q] Y $gated]
     foreach iterm $loads($name) { eco_rewire $iterm $gated }
   }
 
   # The copy of the wait valid has no gate in front of its register, unlike
   # the wait register beside it, so it is given a hold buffer.
   set seen_d [d $seen_q]
-  eco_gate $core BUFx2 wait_seen_hold [list A $wait_valid Y $seen_d]
+  eco_core_gate $core BUFx2 wait_seen_hold [list A $wait_valid Y $seen_d]
   foreach iterm $clears { eco_rewire $iterm [qn $seen_q] }
 
   # Held writeback's register in each read port
@@ -563,16 +515,16 @@ for {set core 0} {$core < 8} {incr core} {
     lassign $cover($port) and_terms or_terms
     set terms [list [qn $held_q]]
     foreach bit {3 4} {
-      set net [eco_net $core read${port}_differ_$bit]
-      eco_gate $core XOR2x2 read${port}_differ_$bit [list A [eco_qn "$slice.u_arbiter.writeback_addr\[$bit\]"] \
+      set net [eco_core_net $core read${port}_differ_$bit]
+      eco_core_gate $core XOR2x2 read${port}_differ_$bit [list A [eco_qn "$slice.u_arbiter.writeback_addr\[$bit\]"] \
         B [eco_qn "$slice.u_read_$port.addr_p1\[$bit\]"] Y $net]
       lappend terms $net
     }
     foreach term $or_terms {
       if {[lindex $term 0] eq "own"} {
         set bit [lindex $term 1]
-        set net [eco_net $core read${port}_differ_$bit]
-        eco_gate $core XOR2x2 read${port}_differ_$bit [list A [eco_qn "$slice.u_arbiter.writeback_addr\[$bit\]"] \
+        set net [eco_core_net $core read${port}_differ_$bit]
+        eco_core_gate $core XOR2x2 read${port}_differ_$bit [list A [eco_qn "$slice.u_arbiter.writeback_addr\[$bit\]"] \
           B [eco_qn "$slice.u_read_$port.addr_p1\[$bit\]"] Y $net]
         lappend terms $net
       } else {
@@ -580,27 +532,27 @@ for {set core 0} {$core < 8} {incr core} {
       }
     }
     if {[llength $and_terms] == 1} {
-      set unequal [eco_net $core read${port}_unequal]
-      eco_gate $core INVx1 read${port}_unequal [list A [lindex $and_terms 0] Y $unequal]
+      set unequal [eco_core_net $core read${port}_unequal]
+      eco_core_gate $core INVx1 read${port}_unequal [list A [lindex $and_terms 0] Y $unequal]
       lappend terms $unequal
     } elseif {[llength $and_terms]} {
-      set unequal [eco_net $core read${port}_unequal]
+      set unequal [eco_core_net $core read${port}_unequal]
       set pins {}
       foreach term $and_terms letter {A B C} {
         if {$term ne ""} { lappend pins $letter $term }
       }
-      eco_gate $core NAND[llength $and_terms]x1 read${port}_unequal [concat $pins [list Y $unequal]]
+      eco_core_gate $core NAND[llength $and_terms]x1 read${port}_unequal [concat $pins [list Y $unequal]]
       lappend terms $unequal
     }
     if {[llength $terms] > 5} { utl::error FLW 967 "core $core read port $port: [llength $terms] terms in the held compare" }
-    set held_n [eco_net $core read${port}_held_n]
-    set held [eco_net $core read${port}_held]
+    set held_n [eco_core_net $core read${port}_held_n]
+    set held [eco_core_net $core read${port}_held]
     set pins {}
     foreach term $terms letter {A B C D E} {
       if {$term ne ""} { lappend pins $letter $term }
     }
-    eco_gate $core OR[llength $terms]x[expr {[llength $terms] == 2 ? 2 : 1}] read${port}_held_n [concat $pins [list Y $held_n]]
-    eco_gate $core INVx1 read${port}_held [list A $held_n Y $held]
+    eco_core_gate $core OR[llength $terms]x[expr {[llength $terms] == 2 ? 2 : 1}] read${port}_held_n [concat $pins [list Y $held_n]]
+    eco_core_gate $core INVx1 read${port}_held [list A $held_n Y $held]
     set expected($core,$port,old_full) [eco_gate_d $core u_read_$port.full_p2 AND2x2 read${port}_full [list B $held_n]]
     set expected($core,$port,old_argument) [eco_gate_d $core u_read_$port.argument_p2 OR2x2 read${port}_argument [list B $held]]
     puts "eco1: core $core read port $port, compares [join [lmap net $and_terms {$net getName}] { }] and\
@@ -690,81 +642,11 @@ for {set core 0} {$core < 8} {incr core} {
 puts "eco1: the next state of every changed register matches the changed RTL over $patterns patterns"
 
 # PLACEMENT
-# Each new cell goes to the mean place of the cells that it shares nets with,
-# found by relaxation over the new cells from its core's write arbiter. Clock,
-# scan enable and wide nets count by their driver alone.
-array set place {}
-array set is_new {}
-foreach inst $new_cells { set is_new($inst) 1 }
-foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)]} { set place($inst) [eco_centre $inst] }
-}
+# New cells start from their core's writeback valid register.
 foreach inst $new_cells {
   set place($inst) [eco_centre $registers(u_slice_$core_of($inst).u_arbiter.writeback_valid)]
 }
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"} continue
-      if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
-      set others {}
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} { lappend others $other }
-      }
-      if {[llength $others] > 6} {
-        set others [list [eco_driver $net]]
-        if {[lindex $others 0] eq $iterm} continue
-      }
-      foreach other $others {
-        lassign $place([$other getInst]) x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set sum_x [expr {$sum_x + [$box xMin]}]
-        set sum_y [expr {$sum_y + [$box yMin]}]
-        incr count
-      }
-    }
-    if {!$count} continue
-    set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  }
-}
-foreach inst $new_cells {
-  lassign $place($inst) x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Every start cell is locked while the new cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-set displacement 0.0
-foreach inst $new_cells {
-  lassign $place($inst) x y
-  lassign [eco_centre $inst] placed_x placed_y
-  set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($unit)}]
-  set displacement [expr {max($displacement, $distance)}]
-  puts [format "eco1: %-48s %-20s at %7.2f %6.2f, %5.2f um from its target" [$inst getName] \
-    [[$inst getMaster] getName] [expr {$placed_x / double($unit)}] [expr {$placed_y / double($unit)}] $distance]
-}
-puts [format "eco1: largest legalization move %.2f um" $displacement]
+eco_place $new_cells
 
 # CLOCK LEAVES
 # A new flop joins the leaf of the nearest flop of its own unit on an
@@ -819,72 +701,22 @@ for {set core 0} {$core < 8} {incr core} {
     }
   }
   if {$best eq ""} { utl::error FLW 950 "no $clock chain link for core $core" }
-  set order {}
-  set current $best
-  while {[llength $group]} {
-    set nearest ""
-    foreach inst $group {
-      set distance [eco_distance $current $inst]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
-    lappend order $nearest
-    set group [lsearch -all -inline -not -exact $group $nearest]
-    set current $nearest
-  }
-  set scan_enable [[$best findITerm SE] getNet]
-  eco_touch $scan_enable
-  set previous $best
-  foreach inst $order {
-    [$inst findITerm SE] connect $scan_enable
-    [$inst findITerm SI] connect [qn $previous]
-    eco_touch [qn $previous]
-    set previous $inst
-  }
-  eco_rewire $best_next [qn $previous]
+  set order [eco_chain_order $best $group]
+  eco_splice $best $best_next $order
   lappend rewired_links $best_next
   puts "eco1: core $core chain [$best getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [[$best_next getInst] getName]"
 }
 
-# HOLD ON THE NEW LINKS
-# A register pin of the change or a scan link into or out of its flops with
-# less than 15 ps of hold at the fast corner after placement gets an RVT
-# buffer in front of it, as the flow's hold repair does.
-estimate_parasitics -placement
-set links $rewired_links
-foreach inst $new_flops { lappend links [$inst findITerm D] [$inst findITerm SI] }
-set hold_buffers {}
-foreach iterm $links {
+# HOLD ON THE NEW PATHS
+# A rewired link takes the core of the new flop that drives it.
+proc eco_hold_core {iterm} {
+  global core_of
   set inst [$iterm getInst]
-  set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-  set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
-  if {$path eq "" || [get_property $path slack] >= 15.0} continue
-  set core [expr {[info exists core_of($inst)] ? $core_of($inst) : [regsub {^u_slice_([0-9]).*} [$inst getName] {\1}]}]
-  set name hold_[llength $hold_buffers]
-  set net [eco_net $core $name]
-  set old [$iterm getNet]
-  eco_rewire $iterm $net
-  set buffer [eco_gate $core BUFx2_ASAP7_75t_R $name [list A $old Y $net]]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set is_new($buffer) 1
-  lappend hold_buffers $buffer
-  puts [format "eco1: %-48s %5.1f ps of hold, buffered by %s" [get_full_name $pin] [get_property $path slack] [$buffer getName]]
+  if {![info exists core_of($inst)]} { set inst [[eco_driver [$iterm getNet]] getInst] }
+  return core$core_of($inst)_
 }
-if {[llength $hold_buffers]} {
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $hold_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach inst $new_cells { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  set new_cells [concat $new_cells $hold_buffers]
-}
+set cell_limit 300
+set new_cells [concat $new_cells [eco_hold_buffers $rewired_links $cell_limit eco_hold_core]]
 
 # TIMING BEFORE ROUTING
 # The hold register's paths start at the writeback and wait ports.
@@ -910,38 +742,20 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CHANGE COUNT
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set name [$inst getName]
-  if {![info exists start($name)]} {
-    incr added
-    continue
-  }
-  lassign $start($name) master location orient
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
-}
-set removed 0
-foreach name [array names start] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
+lassign [eco_change_count] added moved resized removed
 puts "eco1: $added cells added, $moved moved, $resized resized, $removed removed"
-if {$added + $moved > 300} { utl::error FLW 951 "[expr {$added + $moved}] cells added or moved, over the limit of 300" }
-
-# TOUCHED NETS
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] { eco_touch [$iterm getNet] }
+if {$added + $moved > $cell_limit} {
+  utl::error FLW 951 "[expr {$added + $moved}] cells added or moved, over the limit of $cell_limit"
 }
-puts "eco1: [dict size $touched] nets to route"
+
+# NETS TO ROUTE
+set nets [eco_touched_nets $new_cells]
 write_db $::env(ECO1_PLACED)
 if {[info exists ::env(ECO1_PLACED_ONLY)]} { exit }
 
 # ROUTING
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route [dict values $touched] $::env(REPORTS_DIR)/eco1_drc.rpt $new_cells
+eco_route $nets $::env(REPORTS_DIR)/eco1_drc.rpt $new_cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -13,77 +13,21 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set change eco2
+source $::env(PROJECT_DIR)/eco/eco_lib.tcl
 
-# START STATE
-array set start {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set start([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+array set start [eco_start_state]
 
 remove_fillers
 source $::env(PROJECT_DIR)/flow/scripts/route.tcl
 global_route -start_incremental
 
-# QUERIES
-source $::env(PROJECT_DIR)/eco/eco_lib.tcl
 array set registers [eco_registers]
 
 # NEW CELLS
-# Register names and clocks come from the synthesis of the changed RTL, so
-# that equivalence matches the layout's registers by name.
-set synthesis [open $::env(ECO2_SYNTH)]
-set text [read $synthesis]
-close $synthesis
-array set synthesized {}
-foreach {match name clock} [regexp -all -inline {DFFHQN\w+\s+\\(\S+)\s+\(\s*\.CLK\(\s*([^)\s]+)\s*\)} $text] {
-  set synthesized([eco_register_name $name]) [list $name $clock]
-}
-unset text
-
-set new_flops {}
-set new_gates {}
-array set domain {}
-
-proc eco_flop {register} {
-  global synthesized db block new_flops domain
-  if {![info exists synthesized($register)]} {
-    utl::error FLW 946 "the synthesis of the change has no register $register"
-  }
-  lassign $synthesized($register) name clock
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
-  [$inst findITerm QN] connect [odb::dbNet_create $block "eco2_[string map {. _} $register]_qn"]
-  lappend new_flops $inst
-  set domain($inst) $clock
-  return $inst
-}
-
-proc eco_gate {master name pins} {
-  global db block new_gates
-  set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] eco2_${name}_gate]
-  foreach {pin net} $pins {
-    if {$net eq "NULL"} { utl::error FLW 947 "eco2_${name}_gate/$pin has no net" }
-    [$inst findITerm $pin] connect $net
-  }
-  lappend new_gates $inst
-  return $inst
-}
-
-proc eco_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] eco2_$name]
-}
-
-proc qn {inst} { return [[$inst findITerm QN] getNet] }
-
-proc d {inst} {
-  set net [odb::dbNet_create [ord::get_db_block] "eco2_[string map {. _} [eco_register_name [$inst getName]]]_d"]
-  [$inst findITerm D] connect $net
-  return $net
-}
-
+array set synthesized [eco_synthesized $::env(ECO2_SYNTH)]
 set stall [eco_flop u_stall.stall]
 set clear_ack [eco_flop u_stall.clear_ack]
 set request_meta [eco_flop u_stall_clear_request_sync.meta_q]
@@ -129,7 +73,8 @@ eco_gate INVx1 clear_request_core [list A [qn $request_sync] Y $request_core]
 
 set stall_hold [eco_net stall_hold]
 eco_gate AOI21x1 stall_hold [list A1 $request_core A2 [qn $clear_ack] B [qn $stall] Y $stall_hold]
-eco_gate OA31x2 stall_d [list A1 $any_north A2 $any_south A3 $stall_hold B1 [eco_input_net core_rst_n] Y [d $stall]]
+# The core reset joins pin B1 once the register is placed.
+set stall_gate [eco_gate OA31x2 stall_d [list A1 $any_north A2 $any_south A3 $stall_hold Y [d $stall]]]
 
 # FABRIC SIDE
 set fabric_reset [eco_net fabric_reset]
@@ -177,83 +122,56 @@ set new_cells [concat $new_flops $new_gates]
 puts "eco2: [llength $new_flops] flops and [llength $new_gates] gates added"
 
 # PLACEMENT
-# Each new cell goes to the mean place of the cells that it shares nets with,
-# found by relaxation over the new cells. Clock, scan enable and wide nets
-# count by their driver alone. All but the OR gates of the read ports are kept
-# to the west end, beside the AHB slave and the other synchronizers.
-array set place {}
-array set is_new {}
-foreach inst $new_cells { set is_new($inst) 1 }
-foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)]} { set place($inst) [eco_centre $inst] }
-}
+# New cells start from the centre of the core. All but the OR gates of the
+# read ports are kept to the west end, beside the AHB slave and the other
+# synchronizers.
 set core_box [$block getCoreArea]
+set west_limit [expr {[$core_box xMin] + $floorplan::west_end * $unit}]
+set limits [dict create]
 foreach inst $new_cells {
   set place($inst) [list [expr {([$core_box xMin] + [$core_box xMax]) / 2}] [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
+  if {$inst ni $read_gates} { dict set limits $inst $west_limit }
 }
-set west_limit [expr {[$core_box xMin] + $floorplan::west_end * $unit}]
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"} continue
-      if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
-      set others {}
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} { lappend others $other }
-      }
-      if {[llength $others] > 6} {
-        set others [list [eco_driver $net]]
-        if {[lindex $others 0] eq $iterm} continue
-      }
-      foreach other $others {
-        lassign $place([$other getInst]) x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set sum_x [expr {$sum_x + [$box xMin]}]
-        set sum_y [expr {$sum_y + [$box yMin]}]
-        incr count
+eco_place $new_cells $limits
+
+# CORE RESET
+# core_rst_n reaches its gates through a buffer tree whose trunk nets are
+# dont-touch, and a gate on a trunk net could never be given hold delay. The
+# sticky bit's gate takes the reset from the net outside the trunk whose
+# driver is nearest to the register.
+set reset ""
+set trunk 0
+set frontier [list [eco_port_net core_rst_n]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+      foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set branch [$output getNet]
+        lappend next $branch
+        if {[$branch isDoNotTouch]} {
+          incr trunk
+          continue
+        }
+        set distance [eco_distance $buffer $stall]
+        if {$reset eq "" || $distance < $reset_distance} {
+          set reset $branch
+          set reset_driver $buffer
+          set reset_distance $distance
+        }
       }
     }
-    if {!$count} continue
-    set x [expr {$sum_x / $count}]
-    if {$inst ni $read_gates} { set x [expr {min($x, $west_limit)}] }
-    set place($inst) [list $x [expr {$sum_y / $count}]]
   }
+  set frontier $next
 }
-foreach inst $new_cells {
-  lassign $place($inst) x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
-# Every start cell is locked while the new cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![info exists is_new($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-foreach inst $new_cells {
-  lassign $place($inst) x y
-  lassign [eco_centre $inst] placed_x placed_y
-  puts [format "eco2: %-48s %-20s at %7.2f %6.2f, %5.2f um from its target" [$inst getName] \
-    [[$inst getMaster] getName] [expr {$placed_x / double($unit)}] [expr {$placed_y / double($unit)}] \
-    [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($unit)}]]
-}
+if {$reset eq ""} { utl::error FLW 953 "core_rst_n has no buffered net outside its trunk" }
+[$stall_gate findITerm B1] connect $reset
+eco_touch $reset
+puts [format "eco2: core reset from %s, driven by %s %.2f um from the sticky bit (%d dont-touch nets passed)" \
+  [$reset getName] [$reset_driver getName] [expr {$reset_distance / double($unit)}] $trunk]
 
 # CLOCK LEAVES
 # A new flop joins the leaf of the nearest flop on an ungated branch of its
@@ -286,6 +204,7 @@ foreach inst $new_flops {
 # Each clock's new flops go into the link of one of its chains that starts
 # nearest to them, in nearest-neighbour order. Chain ends do not change, so
 # none ends on a synchronizer's first stage.
+set rewired_links {}
 foreach clock {core_clk fabric_clk} {
   set group {}
   foreach inst $new_flops {
@@ -307,38 +226,22 @@ foreach clock {core_clk fabric_clk} {
     }
   }
   if {$best eq ""} { utl::error FLW 950 "no $clock chain link" }
-  set order {}
-  set current $best
-  while {[llength $group]} {
-    set nearest ""
-    foreach inst $group {
-      set distance [eco_distance $current $inst]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
-    lappend order $nearest
-    set group [lsearch -all -inline -not -exact $group $nearest]
-    set current $nearest
-  }
-  set scan_enable [[$best findITerm SE] getNet]
-  set previous $best
-  foreach inst $order {
-    [$inst findITerm SE] connect $scan_enable
-    [$inst findITerm SI] connect [qn $previous]
-    set previous $inst
-  }
-  $best_next disconnect
-  $best_next connect [qn $previous]
+  set order [eco_chain_order $best $group]
+  eco_splice $best $best_next $order
+  lappend rewired_links $best_next
   puts "eco2: $clock chain [$best getName] -> [join [lmap inst $order {$inst getName}] { -> }] -> [[$best_next getInst] getName]"
 }
 
+# HOLD ON THE NEW PATHS
+# No cap is given, because this script checks no cell limit of its own.
+set new_cells [concat $new_cells [eco_hold_buffers $rewired_links {}]]
+
 # TIMING BEFORE ROUTING
 # The OR of the read ports crosses the whole block in one core cycle, so its
-# path is reported at the slow corner with placement parasitics.
+# path is reported at the slow corner with placement parasitics, and so is the
+# core reset's, the base's least setup slack.
 estimate_parasitics -placement
-foreach pin {A1 A2} {
+foreach pin {A1 A2 B1} {
   report_checks -corner slow -path_delay max -through [get_pins eco2_stall_d_gate/$pin] -format full_clock_expanded \
     -fields {capacitance slew fanout} -digits 1
 }
@@ -351,41 +254,17 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CHANGE COUNT
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set name [$inst getName]
-  if {![info exists start($name)]} {
-    incr added
-    continue
-  }
-  lassign $start($name) master location orient
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
-}
-set removed 0
-foreach name [array names start] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
+lassign [eco_change_count] added moved resized removed
 puts "eco2: $added cells added, $moved moved, $resized resized, $removed removed"
 
-# TOUCHED NETS
-set touched [dict create]
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-puts "eco2: [dict size $touched] nets to route"
+# NETS TO ROUTE
+set nets [eco_touched_nets $new_cells]
 write_db $::env(ECO2_PLACED)
+if {[info exists ::env(ECO2_PLACED_ONLY)]} { exit }
 
 # ROUTING
 source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
-eco_route [dict values $touched] $::env(REPORTS_DIR)/eco2_drc.rpt $new_cells
+eco_route $nets $::env(REPORTS_DIR)/eco2_drc.rpt $new_cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
