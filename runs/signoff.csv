@@ -2,19 +2,19 @@ name,figure,value
 ackee_mdp,bench_message_latency_cycles,5
 ackee_mdp,bench_messages_per_kcycle,977
 ackee_mdp,bench_read_latency_cycles,4
-ackee_mdp,cell_area_um2,7038.7
+ackee_mdp,cell_area_um2,7149.23
 ackee_mdp,core_area_um2,23846.8
 ackee_mdp,die_area_um2,25654.5
 ackee_mdp,excepted_endpoints,552
 ackee_mdp,exceptions,10
-ackee_mdp,hold_slack_ns,0.004986
+ackee_mdp,hold_slack_ns,0.011246
 ackee_mdp,max_delays_ns,1.0667
 ackee_mdp,period_ns,1.0667
-ackee_mdp,power_mw,136.982
-ackee_mdp,setup_slack_ns,0.002353
+ackee_mdp,power_mw,137.146
+ackee_mdp,setup_slack_ns,0.074544
 ackee_mdp,synth_cells,42114
 ackee_mdp,timed_endpoints,44616
-ackee_mdp,wire_length_um,376211
+ackee_mdp,wire_length_um,374108
 ackee_mdp_eco1,bench_message_latency_cycles,5
 ackee_mdp_eco1,bench_messages_per_kcycle,1000
 ackee_mdp_eco1,bench_read_latency_cycles,4
