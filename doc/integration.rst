@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-The committed views of all three revisions come from flow-10's databases: the base made from a clean checkout, and the late changes laid out on it by their scripts (eco1-02 and eco2-02). flow-11, the release run from a clean checkout, built the same base database bit for bit and rebuilt the views of every revision, and sign-off's ``rebuilt`` check compared them with the committed ones.
+The committed views of all three revisions come from flow-13's databases, which are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
 
 Views
 -----
@@ -123,7 +123,7 @@ Constraints
 
 The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the port budgets count from the mean clock arrival at the block's registers, and its ``at_mean_arrival`` procedure finds the register clock pin nearest that mean once the tree is built. The delivered SDC files need no such file. ``make views`` loads the slow, typical and fast corners together on the routed database with its SPEF, reads the block's SDC, and writes it again with that choice as a plain ``-reference_pin``, with the clocks propagated and with the flow's own branches resolved as at sign-off (``scan_en`` held low in the functional mode and high in the shift mode). The header of each file names the two reference pins and how far each lies from the mean arrival.
 
-.. list-table:: Reference pins of the base views (flow-10's database)
+.. list-table:: Reference pins of the base views (flow-13's database)
    :header-rows: 1
 
    * - Mode
@@ -132,16 +132,16 @@ The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the po
      - From the mean, worst corner
    * - func
      - ``core_clk``
-     - ``u_slice_3.u_staging.g_entry[2].words_q[64]$_DFF_P_/CLK``
-     - 0.1 ps
+     - ``u_slice_0.u_staging.g_entry[0].words_q[254]$_DFF_P_/CLK``
+     - 0.2 ps
    * - func, shift
      - ``fabric_clk``
-     - ``u_ahb.status_q[4]$_DFFE_PP_/CLK``
-     - 0.1 ps
+     - ``u_ahb.status_q[114]$_DFFE_PP_/CLK``
+     - 0.4 ps
    * - shift
      - ``core_clk``
-     - ``u_slice_4.u_read_0.addr_p2[5]$_DFF_P_/CLK``
-     - 0.5 ps
+     - ``u_slice_4.u_arbiter.write_data[6]$_DFF_P_/CLK``
+     - 0.2 ps
 
 Sign-off chooses the pin in a session for each corner, so its pin can differ from the delivered one. Both lie within 0.5 ps of the mean, so the budgets agree within about a picosecond.
 
@@ -150,12 +150,12 @@ Checks
 
 ``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's. Both SDC files must name only ports and pins of the netlist, and neither may source a file, call ``at_mean_arrival`` or read the flow's settings. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
 
-The views that flow-11 built of each revision pass all 30 lines of ``make check-views`` (base, ECO 1 and ECO 2, run after flow-11's sign-offs). The committed views of all three revisions pass sign-off's ``rebuilt`` check against the views that flow-11 built again from its own databases (signoff-09, signoff-10 and signoff-11, 6 of 6 files each). On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run again on flow-10's views.
+The views of flow-13's databases pass all 30 lines of ``make check-views`` in each revision (base, ECO 1 and ECO 2). In flow-13's sign-offs of the three revisions the committed views passed the ``rebuilt`` check against the built ones, 6 of 6 files each. On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run on any views since flow-09's.
 
 Port timing
 -----------
 
-The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on flow-10's database. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
+The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on flow-13's database. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
 
 .. list-table:: Port timing of the base revision in ps (slow / typical / fast)
    :header-rows: 1
@@ -167,59 +167,59 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - Hold
    * - Read requests (``rd*_valid``, ``rd*_addr``)
      - ``core_clk``
-     - -212 / -179 / -156
-     - 292 / 229 / 196
+     - -215 / -181 / -157
+     - 294 / 230 / 198
    * - Read results (``rd*_data``, ``rd*_not_ready``)
      - ``core_clk``
-     - 489-553 / 363-404 / 290-320
+     - 491-584 / 364-424 / 292-340
      -
    * - Writebacks and waits
      - ``core_clk``
-     - -186 / -156 / -135
-     - 317 / 240 / 200
+     - -185 / -160 / -142
+     - 317 / 242 / 204
    * - Message beats (``msg_valid``, ``msg_header``, ``msg_words``)
      - ``core_clk``
-     - -212 / -179 / -154
-     - 291 / 231 / 199
+     - -181 / -159 / -142
+     - 282 / 225 / 193
    * - Credits (``msg_credit``)
      - ``core_clk``
-     - 492-534 / 367-395 / 294-315
+     - 511-564 / 380-418 / 304-334
      -
    * - ``core_rst_n``
      - ``core_clk``
-     - 126 / 119 / 123
-     - 273 / 213 / 181
+     - 53 / 46 / 51
+     - 285 / 224 / 188
    * - AHB inputs
      - ``fabric_clk``
-     - 58 / 28 / 12
-     - 52 / 50 / 50
+     - 54 / 25 / 10
+     - 49 / 49 / 49
    * - AHB outputs
      - ``fabric_clk``
-     - 236-795 / 175-576 / 139-448
+     - 240-745 / 178-558 / 142-448
      -
    * - ``fabric_rst_n``
      - ``fabric_clk``
-     - 83 / 46 / 27
-     - 42 / 40 / 42
+     - 93 / 54 / 33
+     - 36 / 37 / 38
    * - ``scan_en``
      - both
-     - 4592 / 3338 / 2786
-     - 298 / 235 / 196
+     - 4408 / 3152 / 2608
+     - 301 / 221 / 177
    * - ``scan_in[0:14]``
      - ``core_clk``
-     - -162 / -115 / -89
-     - 325 / 242 / 200
+     - -127 / -87 / -66
+     - 331 / 248 / 202
    * - ``scan_out[0:14]``
      - ``core_clk``
-     - 535-815 / 394-600 / 313-477
+     - 549-816 / 405-599 / 322-476
      -
    * - ``scan_in[15]``
      - ``fabric_clk``
-     - -7 / -18 / -24
-     - 41 / 44 / 44
+     - -12 / -22 / -26
+     - 45 / 47 / 46
    * - ``scan_out[15]``
      - ``fabric_clk``
-     - 390-391 / 287-290 / 227-231
+     - 410-411 / 302-306 / 239-244
      -
 
 .. list-table:: Clock insertion delay of the base revision in ps (min-max)
@@ -230,19 +230,19 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - typical
      - fast
    * - ``core_clk``
-     - 334-438 (estimate)
-     - 249-328
-     - 200-269 (estimate)
+     - 338-457 (estimate)
+     - 253-348
+     - 204-287 (estimate)
    * - ``fabric_clk``
-     - 98-120
-     - 76-94
-     - 64-81
+     - 101-124
+     - 79-98
+     - 66-83
 
 No port arc passes through a register-file macro: the only port with a path to a macro pin is ``core_clk``, and no output is driven from one. The macros' clock pins are sinks of the ``core_clk`` tree and load it with the typical view's pin capacitance at every corner, so the slow and fast ``core_clk`` insertion delays are estimates. Every other figure above rests on the cell libraries of its own corner.
 
-The core ports leave a window of 86 to 131 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
+The core ports leave a window of 79 to 132 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
 
-ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's database) differ from the base by 2 ps or less, except at the AHB, reset and fabric scan ports that its new logic touches:
+ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-13's database) differ from the base by 2 ps or less, except at the AHB ports, ``fabric_rst_n`` and ``scan_en``:
 
 .. list-table:: Port timing of ECO 2 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
    :header-rows: 1
@@ -250,23 +250,20 @@ ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-10's da
    * - Ports
      - Base
      - ECO 2
-   * - ``core_rst_n`` hold
-     - 273 / 213 / 181
-     - 311 / 242 / 202
-   * - AHB inputs setup
-     - 58 / 28 / 12
-     - 53 / 24 / 9
+   * - AHB inputs hold
+     - 49 / 49 / 49
+     - 52 / 54 / 53
    * - AHB outputs clock-to-output
-     - 236-795 / 175-576 / 139-448
-     - 237-818 / 176-592 / 140-460
+     - 240-745 / 178-558 / 142-448
+     - 245-765 / 182-572 / 145-460
    * - ``fabric_rst_n`` setup, hold
-     - 83 / 46 / 27, 42 / 40 / 42
-     - 78 / 43 / 24, 45 / 39 / 41
-   * - ``scan_in[15]`` setup, hold
-     - -7 / -18 / -24, 41 / 44 / 44
-     - -13 / -22 / -27, 47 / 49 / 48
+     - 93 / 54 / 33, 36 / 37 / 38
+     - 103 / 60 / 38, 32 / 37 / 39
+   * - ``scan_en`` setup, hold
+     - 4408 / 3152 / 2608, 301 / 221 / 177
+     - 4408 / 3149 / 2605, 298 / 217 / 173
 
-ECO 1's views (``make views-timing REVISION=eco1`` on its layout on flow-10's database) differ from the base by 2 ps or less, except at the ports below. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc, and the writeback and wait inputs now also feed the hold logic, so they must arrive earlier:
+ECO 1's views (``make views-timing REVISION=eco1`` on its layout on flow-13's database) differ from the base by 2 ps or less, except at the ports below. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc, and the writeback and wait inputs now also feed the hold logic, so they must arrive earlier:
 
 .. list-table:: Port timing of ECO 1 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
    :header-rows: 1
@@ -275,22 +272,22 @@ ECO 1's views (``make views-timing REVISION=eco1`` on its layout on flow-10's da
      - Base
      - ECO 1
    * - Writebacks and waits setup
-     - -186 / -156 / -135
-     - -45 / -61 / -68
+     - -185 / -160 / -142
+     - -61 / -76 / -80
    * - ``coreN_wb_hold`` clock-to-output
      - no arc (tied low)
-     - 515-567 / 381-414 / 304-327
-   * - ``core_rst_n`` setup, hold
-     - 126 / 119 / 123, 273 / 213 / 181
-     - 120 / 112 / 115, 292 / 218 / 180
-   * - ``scan_out[0:14]`` clock-to-output
-     - 535-815 / 394-600 / 313-477
-     - 535-811 / 394-597 / 313-474
+     - 508-545 / 375-401 / 300-320
+   * - Read results clock-to-output
+     - 491-584 / 364-424 / 292-340
+     - 491-581 / 364-423 / 292-340
+   * - ``core_rst_n`` setup
+     - 53 / 46 / 51
+     - 62 / 48 / 50
    * - ``scan_en`` setup
-     - 4592 / 3338 / 2786
-     - 4600 / 3338 / 2783
+     - 4408 / 3152 / 2608
+     - 4422 / 3163 / 2618
 
-With ECO 1 the writeback and wait inputs must be stable 141 ps earlier at the slow corner than in the base (setup -45 ps against -186 ps at the block's clock pin, the worst of the 360 ports), and their hold is unchanged. The cores' writeback and wait outputs therefore have about 141 ps less of the cycle with ECO 1.
+With ECO 1 the writeback and wait inputs must be stable 124 ps earlier at the slow corner than in the base (setup -61 ps against -185 ps at the block's clock pin, the worst of the 360 ports), 84 ps earlier at the typical corner and 62 ps earlier at the fast one. Their hold is unchanged. The cores' writeback and wait outputs therefore have about 124 ps less of the cycle with ECO 1.
 
 Models and what they leave out
 ------------------------------
@@ -355,5 +352,6 @@ Open points
 -----------
 
 * The models carry no OCV derate (see above).
-* Hold at the fast corner is +5.0 ps inside the base and ECO 2 and +3.5 ps inside ECO 1. Flat timing of a block inside a top has been seen to read hold 4 to 6 ps worse than the block alone, so the cluster's flat timing may show hold misses inside the block at the fast corner. The margin is thin for that reason.
+* Hold at the fast corner is +11.2 ps inside the base and +10.7 ps inside ECO 1 (flow-13), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. ECO 2 has +9.3 ps on one AHB path (``ahb_haddr[2]`` to the read data register), under that goal, and its layout has not been repaired yet.
+* The ``core_rst_n`` port budget of 400 ps is met with +74.5 ps at SS in the base. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the near one by about 260 ps at SS, which the budget covers.
 * The ECO 1 hold contract waits on the core team's approval.

@@ -18,34 +18,34 @@ ackee_mdp,wire_length_um,374108
 ackee_mdp_eco1,bench_message_latency_cycles,5
 ackee_mdp_eco1,bench_messages_per_kcycle,1000
 ackee_mdp_eco1,bench_read_latency_cycles,4
-ackee_mdp_eco1,cell_area_um2,7078.75
+ackee_mdp_eco1,cell_area_um2,7189.72
 ackee_mdp_eco1,core_area_um2,23846.8
 ackee_mdp_eco1,die_area_um2,25654.5
-ackee_mdp_eco1,eco_cells,294
+ackee_mdp_eco1,eco_cells,300
 ackee_mdp_eco1,excepted_endpoints,552
 ackee_mdp_eco1,exceptions,10
-ackee_mdp_eco1,hold_slack_ns,0.003542
+ackee_mdp_eco1,hold_slack_ns,0.01073
 ackee_mdp_eco1,max_delays_ns,1.0667
 ackee_mdp_eco1,period_ns,1.0667
-ackee_mdp_eco1,power_mw,136.855
-ackee_mdp_eco1,setup_slack_ns,0.008848
+ackee_mdp_eco1,power_mw,137.004
+ackee_mdp_eco1,setup_slack_ns,0.065389
 ackee_mdp_eco1,synth_cells,42884
 ackee_mdp_eco1,timed_endpoints,44760
-ackee_mdp_eco1,wire_length_um,378971
+ackee_mdp_eco1,wire_length_um,375994
 ackee_mdp_eco2,bench_message_latency_cycles,5
 ackee_mdp_eco2,bench_messages_per_kcycle,977
 ackee_mdp_eco2,bench_read_latency_cycles,4
-ackee_mdp_eco2,cell_area_um2,7045.11
+ackee_mdp_eco2,cell_area_um2,7156.81
 ackee_mdp_eco2,core_area_um2,23846.8
 ackee_mdp_eco2,die_area_um2,25654.5
-ackee_mdp_eco2,eco_cells,39
+ackee_mdp_eco2,eco_cells,55
 ackee_mdp_eco2,excepted_endpoints,564
 ackee_mdp_eco2,exceptions,10
-ackee_mdp_eco2,hold_slack_ns,0.004983
+ackee_mdp_eco2,hold_slack_ns,0.009324
 ackee_mdp_eco2,max_delays_ns,1.0667
 ackee_mdp_eco2,period_ns,1.0667
-ackee_mdp_eco2,power_mw,137.006
-ackee_mdp_eco2,setup_slack_ns,0.002001
+ackee_mdp_eco2,power_mw,137.169
+ackee_mdp_eco2,setup_slack_ns,0.074219
 ackee_mdp_eco2,synth_cells,42762
 ackee_mdp_eco2,timed_endpoints,44656
-ackee_mdp_eco2,wire_length_um,377200
+ackee_mdp_eco2,wire_length_um,375135
