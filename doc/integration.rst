@@ -353,5 +353,5 @@ Open points
 
 * The models carry no OCV derate (see above).
 * Hold at the fast corner is +11.2 ps inside the base and +10.7 ps inside ECO 1 (flow-13), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. ECO 2 has +9.3 ps on one AHB path (``ahb_haddr[2]`` to the read data register), under that goal, and its layout has not been repaired yet.
-* The ``core_rst_n`` port budget of 400 ps is met with +74.5 ps at SS in the base. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the near one by about 260 ps at SS, which the budget covers.
+* The ``core_rst_n`` port budget of 400 ps is met with +74.5 ps at SS in the base. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the west end by about 200 ps at SS, which the budget covers.
 * The ECO 1 hold contract waits on the core team's approval.

@@ -36,3 +36,9 @@ signoff-11,eco2,2.0,0,5.0,0,0,7045,47996,e16e14d
 release-02,final,2.4,0,5.0,0,0,7039,47957,e16e14d
 release-02,eco1,8.8,0,3.5,0,0,7079,48251,e16e14d
 release-02,eco2,2.0,0,5.0,0,0,7045,47996,e16e14d
+flow-12,fix,74.5,0,11.2,0,0,7149,49462,fd04923
+flow-13,fix,74.5,0,11.2,0,0,7149,49462,55ebe4b
+flow-13,eco1,65.4,0,10.7,0,0,7190,49762,7d279e6
+flow-13,eco2,74.2,0,9.3,0,0,7157,49517,7d279e6
+release-03,final,74.5,0,11.2,0,0,7149,49462,15489ca
+release-03,eco1,65.4,0,10.7,0,0,7190,49762,09c2319

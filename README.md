@@ -4,52 +4,56 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ![Routed block](runs/routed.png)
 
-## Release 1.0
+## Release 1.1
 
-**Signed off: the base, ECO 1 and ECO 2.** Each revision gave SIGNOFF PASS in its full sign-off with `--record` in flow-11, the run of `make signoff` from a clean checkout, and each passed `signoff run --release` in release-02 at commit e16e14d: the base and ECO 1 on flow-11's databases, ECO 2 on eco2-02's, which is bit for bit flow-11's. The project's own checks pass on each revision's database. No item is pending (`signoff/pending` is empty). The margins that are thin, the figures that are estimates and the checks that were sampled or not run are listed under Open items.
+**Signed off: the base and ECO 1. Open: ECO 2's hold goal.** Release 1.1 adds two goals to the locked limits: at least 20 ps of setup slack and 10 ps of hold slack in every mode and corner, so that the cluster can time the block flat. flow-13 built all three revisions again with a designed core reset distribution, a setup margin in every repair and a hold repair on the routed database. In its sign-offs with `--record`, the base gave SIGNOFF PASS (29 checks) and ECO 1 SIGNOFF PASS (30 checks), and both passed `signoff run --release` on the same databases (release-03). ECO 2 misses the hold goal by 0.7 ps on one AHB path and gives SIGNOFF OPEN with that row in `signoff/pending`, so it has no release run. The project's own checks pass on all three databases.
 
-Release 1.0 is commit 7d7d40d, tagged `v1.0`; its build inputs are those of flow-11's commits (below). Later commits change no build input unless the README says so.
+Release 1.1 has not been built by one `make -j2 signoff` from a fresh clone. flow-13 ran in the main checkout in steps (see its record), and the release tag waits for that run. Release 1.0 is commit 7d7d40d, tagged `v1.0`, and stays buildable from it.
 
-**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics and last stage, and added the late changes as patches and layout scripts.
+**RTL freeze** is declared at commit a8dd7a9. The runs since then changed the power grid, the scan stitching, the flow's parasitics, reset distribution, margins and last stage, and added the late changes as patches and layout scripts.
 
 ## Targets and results
 
-Every figure comes from flow-11 (`runs/flow-11-release.rst`): `make -j2 signoff FLOW_CORES=8 ECO1_CORES=6 ECO2_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` in a fresh clone at commit b672150, moved to 5d30481 before the late changes' layouts and to 16c9fbb and e16e14d before the sign-offs; those commits change make targets, the Liberty views' ordering and committed views, but no input of a layout. Its sign-off runs are signoff-09 (base), signoff-10 (ECO 1) and signoff-11 (ECO 2; the recipe's steps run by hand after a layout killed once for memory, see the record), and `runs/signoff.csv` holds their recorded figures. flow-11's base database is bit for bit flow-10's, and its late changes' databases are those of eco1-02 and eco2-02. The own-check figures come from `make xcheck`, `scan-shift` and `check-targets` in the same runs.
+Every 1.1 figure comes from flow-13 (`runs/flow-13-release-candidate.rst`): the base built by `make fix FLOW_CORES=8` from commit 2070d80 (fix stage as in fd04923), the late changes by `make eco1` and `make eco2` at 7d279e6, and the sign-offs and own checks by `make signoff-base`, `signoff-eco1` and `signoff-eco2` with `SIGNOFF_FLAGS=--record`, whose figures are in `runs/signoff.csv` (commits 15489ca and 09c2319). The 1.0 figures are flow-11's.
 
-| Target | Limit | Base | ECO 1 | ECO 2 |
+| Target | Limit | Base 1.1 (1.0) | ECO 1 1.1 (1.0) | ECO 2 1.1 (1.0) |
 |---|---|---|---|---|
 | Sustained message rate | at least 834 per 1,000 cycles | 977 | 1000 | 977 |
 | Operand read latency | at most 4 cycles | 4 | 4 | 4 |
 | All eight words readable after a beat | within 9 cycles | 5 | 5 | 5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage of lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% |
-| Setup, func, SS 0.63 V 100 C with 5% OCV | 0 | +2.4 ps | +8.8 ps | +2.0 ps |
-| Setup, func, TT and FF | 0 | +139.7, +207.1 ps | +146.1, +216.1 ps | +139.6, +207.1 ps |
-| Setup, shift, SS | 0 | +766.6 ps | +766.7 ps | +766.6 ps |
-| Hold, func and shift, SS / TT / FF | 0 | +26.1 / +14.4 / +5.0 ps | +22.5 / +10.0 / +3.5 ps | +26.1 / +14.4 / +5.0 ps |
-| Port-register clock spread | 5% of the period (53 ps) | 22.0 ps | 22.0 ps | 22.0 ps |
-| Cells added or moved by the change | at most 300 | | 294 added, 0 moved | 39 added, 0 moved |
+| Setup, func, SS 0.63 V 100 C with 5% OCV | at least 20 ps | +74.5 ps (+2.4) | +65.4 ps (+8.8) | +74.2 ps (+2.0) |
+| Setup, func, TT and FF | at least 20 ps | +211.6, +280.7 ps | +208.7, +280.0 ps | +210.2, +279.1 ps |
+| Setup, shift, SS / TT / FF | at least 20 ps | +794.1 / +871.9 / +915.8 ps | +793.7 / +871.7 / +915.6 ps | +794.1 / +871.9 / +915.8 ps |
+| Hold, func and shift, SS / TT / FF | at least 10 ps | +31.8 / +19.1 / +11.2 ps (+5.0 at FF) | +32.4 / +19.1 / +10.7 ps (+3.5) | +32.7 / +19.1 / **+9.3 ps** (+5.0), open |
+| Port-register clock spread | 5% of the period (53 ps) | 33.8 ps (22.0) | 33.7 ps | 33.7 ps |
+| Cells added or moved by the change | at most 300 | | 300 added, 0 moved (294) | 55 added, 0 moved (39) |
 | Frozen: macros, pins, pin order, outline, clock tree, placement | kept | | kept (new flops excepted) | kept (new flops excepted) |
-| Cells | about 50,000 | 42,114 synthesized, 47,957 placed | 48,251 placed | 47,996 placed |
-| Utilization (own target check; sign-off's figure with well taps) | 46% within 3 points | 48.4% (49.06%) | 48.5% (49.22%) | 48.4% (49.08%) |
+| Cells | about 50,000 | 42,114 synthesized, 49,462 placed (47,957) | 49,762 placed | 49,517 placed |
+| Utilization (own target check; sign-off's figure with well taps) | 46% within 3 points | 48.8% (49.52%); 1.0: 48.4% (49.06%) | 49.0% (49.69%) | 48.9% (49.55%) |
 | Outline | 5:1, fixed at RTL freeze | core 345.0 x 69.1 um, die 349.3 x 73.4 um (25,655 um2) | same | same |
 | SLVT share | at most 28% of cells | 0.0% | 0.0% | 0.0% |
 | Router violations, DRC, LVS | 0, no marker, clean | 0, none, clean | 0, none, clean | 0, none, clean |
 | Slew and capacitance | library limits | met | met | met |
-| Static IR drop | at most 2% (the block's share of 3%) | 0.94% | 0.94% | 0.94% |
-| Power on the workload | | 137.0 mW | 136.9 mW | 137.0 mW |
+| Static IR drop | at most 2% (the block's share of 3%) | 1.20% (0.94%) | 1.20% | 1.20% |
+| Power on the workload | | 137.1 mW (137.0) | 137.0 mW | 137.2 mW |
 | Own checks: reset X-check, scan shift, targets | all pass | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 |
 
-Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW; the power figures include 114.8 mW of macro power from the same view. Sign-off's DRC deck ran on 56 of the die's 280 windows, and does not judge the markers in 18 rules that stock blocks also break (see Open items).
+Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW; the power figures include 114.8 mW of macro power from the same view. Sign-off's DRC deck ran on 56 of the die's 280 windows, and does not judge the markers in rules that stock blocks also break (see Open items).
 
-The setup margin at SS is thin on one `core_rst_n` path (+2.4 ps; every other path has at least +31 ps). The flow times the block on parasitics fitted to sign-off's (the parasitics correlation record), and its repair leaves little in hand on that path. In ECO 1 the same path has +8.8 ps; its route changed wires around that path, and the difference has not been traced.
+### What changed for 1.1
+
+- **Reset distribution.** `core_rst_n` reaches about 900 reset gates across the row. A script builds its tree after global placement: a trunk of buffers from the west pin, a branch buffer at each slot's sink centroid and leaves of at most 16 sinks, with the trunk nets kept from repair, so that hold delay goes on leaves only (specification, Reset distribution). The reset's worst path at the clock tree went from +28.6 to +46.0 ps, and it is no longer the block's worst path.
+- **Setup margin.** Every repair keeps 40 ps of setup margin: the goal and the 17 ps by which the global-route estimate is optimistic on long nets (specification, Timing budget).
+- **Hold on the routed database.** Routing moves endpoints that repair left at its 10 ps margin by 0.5 to 8 ps, and 201 fell under 10 ps. The fix stage now repairs hold to 12 ps on sign-off's own extraction (1,340 buffers, one router pass of 37 minutes), and the late changes judge their new paths on that extraction too. The port budgets are now counted from a reference register chosen on the current parasitics before each repair.
 
 ### Late changes
 
 | Revision | Function | Layout | Record |
 |---|---|---|---|
-| ECO 1, writeback hold | When a message pair has lost a core's write port three times running, `coreN_wb_hold` holds that core's writeback and wait for one cycle, so that the pair is written; reads that meet the held requests return not-ready. Design review rows 16 and 17 are closed | 32 flops, 237 gates and 25 hold buffers in the ECO strips beside each core's write arbiter, each core's new flops in that core's scan chain; 1,109 nets routed again, 3,175 router violations after the first pass, 0 after the sixth, 50 minutes on 6 threads | `runs/eco1-02-flow10.rst`, `runs/eco1-01.rst`, `runs/eco1-read-faults.rst` |
-| ECO 2, stall status | `STALL[0]` at AHB address 0x04 records a not-ready read since the last clear | 10 flops and 29 gates at the west end, four core-clock flops spliced into scan chain 0 and six fabric-clock flops into chain 15; 152 nets routed again, 0 violations after the sixth pass, 44 minutes on 6 threads | `runs/eco2-02-flow10.rst`, `runs/eco2-01.rst` |
+| ECO 1, writeback hold | When a message pair has lost a core's write port three times running, `coreN_wb_hold` holds that core's writeback and wait for one cycle, so that the pair is written; reads that meet the held requests return not-ready. Design review rows 16 and 17 are closed | 32 flops, 237 gates and 31 hold buffers in the ECO strips beside each core's write arbiter, each core's new flops in that core's scan chain; 24 pins under the 22 ps hold margin (all above 13 ps) left unbuffered by the cap of 300 cells; 1,022 nets routed again, 2,325 router violations after the first pass, 0 after the fourth, 15 minutes on 6 threads | `runs/flow-13-release-candidate.rst`, `runs/eco1-02-flow10.rst`, `runs/eco1-01.rst` |
+| ECO 2, stall status | `STALL[0]` at AHB address 0x04 records a not-ready read since the last clear | 10 flops, 29 gates and 16 hold buffers at the west end, four core-clock flops spliced into scan chain 0 and six fabric-clock flops into chain 15; 179 nets routed again, 0 violations after the sixth pass, 15 minutes on 6 threads | `runs/flow-13-release-candidate.rst`, `runs/eco2-02-flow10.rst` |
 
 ## Building and testing
 
@@ -59,11 +63,13 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 |---|---|
 | `make ci` | The test command, and what `.ci/run` calls: `make test`, the lock, design and bench groups of both late changes (`make eco1-ci`, `eco2-ci`), the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. It takes about 20 minutes on 6 cores. It leaves the layout, the late changes' layouts and the full sign-off of every revision to `make signoff`. |
 | `make test` | `signoff run signoff/ackee_mdp.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix` repairs any slew or capacitance miss at the library limits with the sign-off parasitics and a 5% margin, or takes a clean final database over unchanged. |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix` reads sign-off's extraction of the final database, repairs any slew or capacitance miss at the library limits with a 5% margin and any hold under 12 ps to 12 ps, and routes the changed nets again; a clean final database is taken over unchanged. |
 | `make eco1`, `eco2` | The late changes laid out by script on the base database (`build/flow/fix.odb`) into `build/ecoN/`. `eco1-placed` stops before routing. |
-| `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout. In flow-11 the base took 2 hours 6 minutes on 8 threads, each late change's layout about an hour on 6, and each sign-off 30 to 45 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
+| `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout. In flow-13 the base took about 1 hour 40 minutes on 8 threads (two router passes, 33 and 37 minutes), each late change's layout about 30 minutes on 6, and each sign-off 15 to 20 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
 | `make xcheck`, `scan-shift`, `check-targets` | The project's own checks: four-state reset simulation, scan shift through every chain, and the targets that the sign-off command does not measure. |
 | `make views`, `check-views`, `views-commit` (`REVISION=base`, `eco1` or `eco2`) | The hand-off views of a revision in `build/views/REVISION`, their checks, and the copy of the small ones (LEF, Liberty, SDC) into `views/REVISION`, which the sign-off compares with the built ones. |
+| `make trace-nets TRACE_REVISION=eco1` (`eco2`, `fix`) | The nets whose wires changed between a database and the one edited from it, against the nets that `eco_route` routed. |
+| `make flow-hold-STAGE` | The endpoints under 30 ps of hold at FF on a stage's database, by class (`HOLD_SPEF` for an extraction). |
 | `make rc-correlation`, `area-breakdown` | The flow's parasitics against the sign-off extraction, and the added cell area by class. |
 | `make model` | The two Murphi protocol models (outside CI, about 3 minutes). |
 | `make flow-picture-STAGE`, `flow-congestion-STAGE` | The layout picture and the global-route congestion map of a stage's database. |
@@ -88,14 +94,12 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 
 ## Open items
 
-- **Thin setup.** Setup at SS is +2.4 ps in the base (+2.0 ps in ECO 2, +8.8 ps in ECO 1), on one `core_rst_n` path; every other base path has at least +31 ps. A setup margin in the flow's repair, or a reset tree built ahead of placement, has not been run.
-- **Thin hold.** Hold at the fast corner is +5.0 ps in the base and ECO 2, and +3.5 ps in ECO 1 on a new scan link (`u_slice_1.u_arbiter.loss_q` to `wb_hold`). Flat timing of a block inside a top has been seen to read hold 4 to 6 ps worse than the block alone, so the cluster's own timing of the block may show misses at the fast corner. A larger hold margin needs a new base run and both layouts again.
-- **Utilization with well taps.** On the target check's count of standard cells and macros it is 48.4% (base and ECO 2) and 48.5% (ECO 1), inside 46% within 3 points. Counting the 165 um2 of well taps as well, as sign-off's own utilisation figure does, it is 49.06%, 49.22% and 49.08%, just over the band's edge.
-- **`make -j2 signoff` in one piece.** In flow-11 its late changes' layouts failed at the start because their stamps hashed the base database before it existed; that is fixed, and the late changes and the sign-offs then ran as `make signoff-eco1`, `signoff-eco2` and `signoff-base` in the same checkout, with ECO 2's views, sign-off and own checks run by hand in the recipe's order after its first layout was killed for memory. The fixed target has not run from start to end in one make.
-- **DRC is sampled.** Sign-off ran the deck on 56 of the die's 280 windows of each revision (release-02), and it does not judge the 29,953 to 30,043 markers there (by revision) in 18 rules that stock blocks also break.
+- **ECO 2's hold goal.** `ahb_haddr[2]` to `u_ahb.word_q[0]` has +9.3 ps at FF in both modes, against 10 ps (`signoff/pending`). The change rewired that register's input cone for the STALL read, and its hold step looks only at new registers and scan links. A repair of the change's routed database (the fix stage's hold repair) or a wider hold step, then its layout, views and sign-off again, has not been run.
+- **`make -j2 signoff` from a fresh clone.** Release 1.1 figures come from flow-13, run in the main checkout stage by stage, and the v1.1 tag waits for the one-piece run. flow-12 and flow-13 gave equal figures to the last digit, so the run is expected to repeat them; with the fix stage's second router pass it should take about 3 hours 30 minutes.
+- **Thin margins left.** ECO 1's hold is +10.7 ps at FF. 24 of its new pins were under its 22 ps margin when it reached the cap of 300 cells (the least at +13.3 ps). ECO 1's utilization on the target check is 49.00%, on the band's edge, and all three revisions are over 49% on sign-off's figure with well taps (49.52 to 49.69%).
+- **Port-register clock spread** rose from 22.0 to 33.8 ps (limit 53 ps), and the static drop from 0.94% to 1.20% (limit 2%). Neither has been looked into.
+- **DRC is sampled.** Sign-off ran the deck on 56 of the die's 280 windows of each revision, and it does not judge the markers there in rules that stock blocks also break.
 - **Estimates.** Paths through the register-file macro, the slow and fast `core_clk` insertion delays, the macro power and the drop rest on the macro's typical-only view. The timing models carry no OCV derate (see the integration notes).
-- **ECO 1's nets.** The frozen check counts 1,188 nets with changed wires where `eco_route` routed 1,109 (ECO 2: 222 where 152 were routed). The difference has not been traced; the router's later passes may rip up kept nets.
 - **ECO 1 contract.** The hold contract of ECO 1 waits on the core team's approval (integration notes).
 - `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09) and been stopped for memory; no later route needed it, so it has never completed.
-- The two late changes' layout scripts share about 40 lines of placement and counting code that could move into `eco/eco_lib.tcl`.
 - The spoiled-view cases of `make check-views-cases` were last run on flow-09's views.
