@@ -159,7 +159,7 @@ The core side of the handshake (its request synchronizer, the acknowledge flop a
 Floorplan
 ---------
 
-The outline is a rectangle of about 345 x 69 um between the two core rows, with the core area set at 46% utilization of standard cells and macros. It is fixed at RTL freeze from the measured area. On the frozen core the synthesized cells and the macros fill 45.6%, and the clock tree, hold, repair and port buffers bring the final database to 48.4% (flow-10), inside the band of 46% within 3 points. The 165 um2 of well taps are not counted here; with them the final figure is 49.1%. The area breakdown record gives each class.
+The outline is a rectangle of about 345 x 69 um between the two core rows, with the core area set at 46% utilization of standard cells and macros. It is fixed at RTL freeze from the measured area. On the frozen core the synthesized cells and the macros fill 45.6%, and the clock tree, hold, repair and port buffers bring the final database to 48.8% (flow-13, with 1,340 hold buffers from the repair on the routed database; 48.4% in release 1.0), inside the band of 46% within 3 points. The 165 um2 of well taps are not counted here; with them the final figure is 49.5%. The area breakdown record gives each class.
 
 .. list-table:: Area estimate at ``STAGING_DEPTH`` = 3
    :header-rows: 1
@@ -289,6 +289,9 @@ The block is signed off with 20 ps of setup slack and 10 ps of hold slack in eve
    * - Hold, on the routed database
      - 12 ps, when any endpoint is under 12 ps
      - The goal and 2 ps for the new cells' wires, on sign-off's own parasitics. Repair stops at its margin, so about a thousand endpoints sit just above 10 ps at global route, and routing moves them by 0.5 to 1 ps on average and by up to 8 ps at input ports. On flow-12's database 201 endpoints were under 10 ps and 1,379 under 12 ps (1,191 scan links, 151 input ports, 34 macro pins). A margin of 15 ps would have repaired about 6,000.
+   * - Hold of a late change's new registers and scan links
+     - 22 ps, buffered worst first within the change's cap of 300 cells
+     - The goal and 11.5 ps, the error of the placement estimate on a new scan link in release 1.0 (at least 15 ps there, +3.5 ps at sign-off). The check now reads sign-off's extraction of the base, and new nets are timed without wire.
 
 Power and IR drop
 -----------------
