@@ -292,6 +292,9 @@ The block is signed off with 20 ps of setup slack and 10 ps of hold slack in eve
    * - Hold of a late change's new registers and scan links
      - 22 ps, buffered worst first within the change's cap of 300 cells
      - The goal and 11.5 ps, the error of the placement estimate on a new scan link in release 1.0 (at least 15 ps there, +3.5 ps at sign-off). The check now reads sign-off's extraction of the base, and new nets are timed without wire.
+   * - Hold of the existing registers on a clock leaf that a change's new flops join (ECO 2)
+     - 22 ps, buffered only where setup at SS keeps 60 ps
+     - A new sink lengthens and loads its leaf, so the clock reaches the leaf's old sinks later. On flow-13 ECO 2's two new ``u_ahb`` flops took ``u_ahb.word_q[0]``'s leaf to 12 sinks, its clock pin's wire delay to 7.4 ps and its slew to 25 ps, and that register's hold from ``ahb_haddr[2]`` to +9.3 ps at FF. The setup guard is the goal of 20 ps and 40 ps for one RVT buffer at SS. ECO 1 does not judge these pins: its cap of 300 cells is already spent on its new pins.
 
 Power and IR drop
 -----------------

@@ -338,6 +338,12 @@ proc eco_splice {flop next order} {
 # and only while the change's added and moved cells stay within cap, so that
 # the buffers can never take it over its limit. An empty cap sets no limit.
 # group, if given, returns the name prefix of a pin's buffer.
+# With loaded_leaves set, the D and SI pins of the existing registers on every
+# clock leaf that a new register joins are judged too: the new sinks lengthen
+# and load the leaf, so its clock reaches the old sinks later and their hold
+# shrinks (ECO 2 on flow-13: u_ahb.word_q[0], +9.3 ps at sign-off). Such a pin
+# is buffered only where its setup slack at the slow corner is at least
+# ACKEE_ECO_HOLD_SETUP_GUARD ps, so that a buffer never turns hold into setup.
 proc eco_hold_margin {} {
   if {![info exists ::env(ACKEE_ECO_HOLD_MARGIN)] || ![string is double -strict $::env(ACKEE_ECO_HOLD_MARGIN)]} {
     utl::error FLW 952 "ACKEE_ECO_HOLD_MARGIN is not set to a number of ps"
@@ -345,9 +351,13 @@ proc eco_hold_margin {} {
   return $::env(ACKEE_ECO_HOLD_MARGIN)
 }
 
-proc eco_hold_buffers {links cap {group {}}} {
+proc eco_hold_buffers {links cap {group {}} {loaded_leaves 0}} {
   global new_flops is_new change
   set margin [eco_hold_margin]
+  if {$loaded_leaves && (![info exists ::env(ACKEE_ECO_HOLD_SETUP_GUARD)]
+      || ![string is double -strict $::env(ACKEE_ECO_HOLD_SETUP_GUARD)])} {
+    utl::error FLW 954 "ACKEE_ECO_HOLD_SETUP_GUARD is not set to a number of ps"
+  }
   # The placement estimate read the base's own hold 30 ps worse than sign-off
   # did, so the base's wires are taken from sign-off's extraction of it. The
   # new and rewired nets have none, and are timed without wire.
@@ -363,16 +373,47 @@ proc eco_hold_buffers {links cap {group {}}} {
   }
   set candidates $links
   foreach inst $new_flops { lappend candidates [$inst findITerm D] [$inst findITerm SI] }
+  set guarded {}
+  if {$loaded_leaves} {
+    array set leaves {}
+    foreach inst $new_flops { set leaves([[$inst findITerm CLK] getNet]) 1 }
+    foreach leaf [lsort [array names leaves]] {
+      set sinks 0
+      foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[info exists is_new($inst)] || [$inst findITerm D] eq "NULL"
+            || [[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach pin {D SI} {
+          set other [$inst findITerm $pin]
+          if {$other ne "NULL" && [$other getNet] ne "NULL" && $other ni $candidates} {
+            lappend candidates $other
+            lappend guarded $other
+          }
+        }
+        incr sinks
+      }
+      puts "$change: clock leaf [$leaf getName] loaded by the change, $sinks existing registers judged"
+    }
+  }
   set short {}
   foreach iterm $candidates {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0]
     if {$path eq ""} continue
     set slack [get_property $path slack]
-    if {$slack < $margin} { lappend short [list $iterm $slack [get_full_name $pin]] }
+    if {$slack >= $margin} continue
+    if {$iterm in $guarded} {
+      set late [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+      if {$late ne "" && [get_property $late slack] < $::env(ACKEE_ECO_HOLD_SETUP_GUARD)} {
+        puts [format "%s: %-48s %5.1f ps of hold, left unbuffered: setup %.1f ps under the guard" \
+          $change [get_full_name $pin] $slack [get_property $late slack]]
+        continue
+      }
+    }
+    lappend short [list $iterm $slack [get_full_name $pin]]
   }
   set short [lsort -real -index 1 $short]
-  puts "$change: [llength $short] of [llength $candidates] new register pins and scan links under the $margin ps hold margin"
+  puts "$change: [llength $short] of [llength $candidates] new register pins, scan links and loaded leaves' pins under the $margin ps hold margin"
 
   lassign [eco_change_count] added moved
   set count [expr {$added + $moved}]

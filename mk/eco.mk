@@ -5,6 +5,11 @@ ECO_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD := $(ECO_PROJECT)/build
 ECO_SOURCES := rtl model tb design.json
 ECO_JOBS ?= 4
+# Setup guard (ps) of the late changes' hold buffers on existing registers
+# (eco_hold_buffers in eco/eco_lib.tcl): the goal of 20 ps and 40 ps for one
+# RVT buffer at the slow corner, more than twice the 18 ps that the largest
+# such buffer takes at the fast corner on ECO 2's flow-13 hold paths.
+ECO_HOLD_SETUP_GUARD := 60
 OPENROAD_EXE ?= openroad
 
 .PHONY: FORCE
@@ -164,7 +169,7 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthes
 
 $(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch flow/config.mk \
+	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch flow/config.mk mk/eco.mk \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/rc.tcl \
 	  flow/scripts/eco_route.tcl flow/constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 layout inputs changed"; fi
@@ -172,7 +177,7 @@ $(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
 $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
 	rm -rf $(ECO2_BUILD)/orfs $@ $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
 	$(call eco_base_extraction,$(ECO2_BASE),eco2,$(ECO2_CORES))
-	cd $(ECO_PROJECT) && ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco2-base/parasitics ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
+	cd $(ECO_PROJECT) && ACKEE_ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco2-base/parasitics ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco2/layout.tcl RUN_LOG_NAME_STEM=eco2_layout
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	$(ECO2_ORFS) do-6_report do-gds
@@ -201,7 +206,7 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthes
 
 $(ECO1_BUILD)/layout.hash: FORCE $(ECO1_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch flow/config.mk \
+	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch flow/config.mk mk/eco.mk \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
 	  flow/constraints/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco1 layout inputs changed"; fi

@@ -233,8 +233,10 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # HOLD ON THE NEW PATHS
-# No cap is given, because this script checks no cell limit of its own.
-set new_cells [concat $new_cells [eco_hold_buffers $rewired_links {}]]
+# No cap is given, because this script checks no cell limit of its own. The
+# existing registers on the clock leaves that the new flops join are judged
+# too (see eco_hold_buffers).
+set new_cells [concat $new_cells [eco_hold_buffers $rewired_links {} {} 1]]
 
 # TIMING BEFORE ROUTING
 # The OR of the read ports crosses the whole block in one core cycle, so its
