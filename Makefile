@@ -7,12 +7,6 @@ CONFIG := signoff/ackee_mdp.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-# GNU make 4.4 hands its job server to every recipe that runs a sub-make, and
-# Yosys 0.69 takes tokens from it for ABC. Under `make -j2 signoff` the two
-# late changes' syntheses then held both tokens and each waited for a third,
-# so nothing ran. Tools that are not make are started without make's flags.
-NO_JOBSERVER := env -u MAKEFLAGS -u MFLAGS
-
 include $(wildcard mk/*.mk)
 
 .PHONY: help test ci early signoff
@@ -36,14 +30,14 @@ help:
 # FUNCTION
 
 test:
-	$(NO_JOBSERVER) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # CONTINUOUS INTEGRATION
 
 ci: test eco1-ci eco2-ci liberty-order-case flow-ci early check-floorplan
 
 early: place
-	$(NO_JOBSERVER) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
 
 # SIGN-OFF
 # The base revision, then each late change laid out on the base database.
@@ -52,7 +46,7 @@ early: place
 # and the target fails if any did.
 signoff_checks = \
 	$(MAKE) --no-print-directory views REVISION=$(3) || status=1; \
-	$(NO_JOBSERVER) signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) XCHECK_OUT=$(CHECKS_BUILD)/xcheck-$(3) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) SCAN_OUT=$(CHECKS_BUILD)/scan-$(3) || status=1; \
 	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) CHECK_OUT=$(CHECKS_BUILD)/targets-$(3) || status=1;

@@ -47,10 +47,10 @@ ECO_LIBERTY = $(addprefix $(ECO_NLDM)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz 
 eco_files = $(shell cd $(ECO_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 define eco_yosys
-	mkdir -p $(ECO_BUILD)/$(1)/synthesis/tmp
-	cd $(ECO_PROJECT) && TMPDIR=$(ECO_BUILD)/$(1)/synthesis/tmp ECO_LIB=$(ECO_BUILD)/$(1)/lib \
+	mkdir -p $(ECO_BUILD)/$(1)/synthesis
+	cd $(ECO_PROJECT) && ECO_LIB=$(ECO_BUILD)/$(1)/lib \
 	  ECO_FILES="$$(call eco_files,$(2))" $(3) \
-	  $(NO_JOBSERVER) yosys -q -l $(ECO_BUILD)/$(1)/synthesis/$(4).log -c eco/synthesis.tcl > /dev/null
+	  scripts/yosys_short_tmp.sh -q -l $(ECO_BUILD)/$(1)/synthesis/$(4).log -c eco/synthesis.tcl > /dev/null
 endef
 
 define eco_cells
@@ -92,11 +92,11 @@ $(ECO_BUILD)/$(1)/lib.done: $(ECO_LIBERTY)
 	touch $$@
 
 $(1)-ci: $(1)-src
-	cd $(ECO_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
 	  --only lock,design,bench --out build/signoff/$(1)-ci
 
 $(1)-test: $(1)-src
-	cd $(ECO_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -j $(ECO_JOBS) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/$(1)-test
 
 $(1)-cells: $(1)-src $(ECO_BUILD)/$(1)/lib.done
@@ -104,7 +104,7 @@ $(1)-cells: $(1)-src $(ECO_BUILD)/$(1)/lib.done
 
 $(1)-crossings: $(1)-src $(ECO_BUILD)/$(1)/lib.done
 	$(call eco_netlist,$(1),src)
-	cd $(ECO_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp_$(1).toml -D database=src -j $(ECO_JOBS) \
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -D database=src -j $(ECO_JOBS) \
 	  --only crossings --out build/signoff/$(1)-crossings
 
 $(1)-case: $(ECO_BUILD)/$(1)/case.done $(foreach case,$(3),$(ECO_BUILD)/$(1)/$(case).done)
@@ -131,7 +131,7 @@ $(eval $(call eco_source,$(1),$(2),eco/$(1)/rtl.patch eco/$(1)/bench.patch eco/$
 .PHONY: $(1)-crossings-case
 $(1)-crossings-case: $(ECO_BUILD)/$(1)/$(2).done $(ECO_BUILD)/$(1)/lib.done
 	$(call eco_netlist,$(1),$(2))
-	-cd $(ECO_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp_$(1).toml -D source=$(2) -D database=$(2) -j $(ECO_JOBS) \
+	-cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_$(1).toml -D source=$(2) -D database=$(2) -j $(ECO_JOBS) \
 	  --only crossings --out build/signoff/$(1)-$(2)
 	cd $(ECO_PROJECT) && python3 eco/failed_items.py build/signoff/$(1)-$(2)/report.json crossings $(3)
 endef
@@ -144,7 +144,7 @@ $(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.cl
 define eco_base_extraction
 	test "$(abspath $(1))" = "$(abspath $(ECO_PROJECT)/build/flow/fix.odb)" || \
 	  { echo "$(2): the base extraction reads build/flow/fix.odb, not $(1)"; exit 1; }
-	cd $(ECO_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp.toml -D stage=fix -j $(3) --only parasitics \
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=fix -j $(3) --only parasitics \
 	  --out build/signoff/$(2)-base > /dev/null || { echo "$(2): the extraction of the base failed"; exit 1; }
 endef
 
@@ -161,10 +161,10 @@ ECO2_ORFS = $(ORFS) WORK_HOME=$(ECO2_BUILD)/orfs FLOW_VARIANT=eco2 NUM_CORES=$(E
 ECO2_RESULTS := $(ECO2_BUILD)/orfs/results/asap7/ackee_mdp/eco2
 
 $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthesis.tcl
-	mkdir -p $(ECO2_BUILD)/synth/tmp
-	cd $(ECO_PROJECT) && TMPDIR=$(ECO2_BUILD)/synth/tmp ECO_LIB=$(ECO2_BUILD)/lib \
+	mkdir -p $(ECO2_BUILD)/synth
+	cd $(ECO_PROJECT) && ECO_LIB=$(ECO2_BUILD)/lib \
 	  ECO_FILES="$(call eco_files,build/eco2/src/design.json)" ECO_NETLIST=$@.new \
-	  $(NO_JOBSERVER) yosys -q -l $(ECO2_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
+	  scripts/yosys_short_tmp.sh -q -l $(ECO2_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
 	mv $@.new $@
 
 $(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
@@ -198,10 +198,10 @@ ECO1_ORFS = $(ORFS) WORK_HOME=$(ECO1_BUILD)/orfs FLOW_VARIANT=eco1 NUM_CORES=$(E
 ECO1_RESULTS := $(ECO1_BUILD)/orfs/results/asap7/ackee_mdp/eco1
 
 $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthesis.tcl
-	mkdir -p $(ECO1_BUILD)/synth/tmp
-	cd $(ECO_PROJECT) && TMPDIR=$(ECO1_BUILD)/synth/tmp ECO_LIB=$(ECO1_BUILD)/lib \
+	mkdir -p $(ECO1_BUILD)/synth
+	cd $(ECO_PROJECT) && ECO_LIB=$(ECO1_BUILD)/lib \
 	  ECO_FILES="$(call eco_files,build/eco1/src/design.json)" ECO_NETLIST=$@.new \
-	  $(NO_JOBSERVER) yosys -q -l $(ECO1_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
+	  scripts/yosys_short_tmp.sh -q -l $(ECO1_BUILD)/synth/synth.log -c eco/synthesis.tcl > /dev/null
 	mv $@.new $@
 
 $(ECO1_BUILD)/layout.hash: FORCE $(ECO1_BASE)

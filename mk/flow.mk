@@ -101,7 +101,7 @@ FLOW_FIX_SIGNOFF := $(FLOW_PROJECT)/build/signoff/fix-input
 
 $(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/final.odb
 	rm -rf $(FLOW_FIX_RESULTS)
-	cd $(FLOW_PROJECT) && $(NO_JOBSERVER) signoff run signoff/ackee_mdp.toml -D stage=final -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX_SIGNOFF)
+	cd $(FLOW_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=final -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX_SIGNOFF)
 	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) ACKEE_FIX_SPEF=$(FLOW_FIX_SIGNOFF)/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
 	if [ -f $(FLOW_FIX_RESULTS)/unchanged ]; then \
