@@ -120,7 +120,10 @@ Results
 The ellipses are figures that the 1.0 records do not give.
 
 The base's worst setup path at SS is now ``u_ingress.status_hold[55]`` to
-``u_ahb.status_q[55]`` (+74.5 ps), not the reset. Hold buffers: 3,648 after the clock tree, 142 at global route and
+``u_ahb.status_q[55]`` (+74.5 ps), not the reset. (Correction, flow-14
+record: that path is the shift mode's worst, +794.1 ps. In the functional
+mode the worst path at SS is still ``core_rst_n`` to
+``u_slice_2.u_read_1.rd_data[31]``, +74.5 ps.) Hold buffers: 3,648 after the clock tree, 142 at global route and
 1,340 in the fix stage, against 3,438 after the tree and none after routing
 in 1.0. The fix stage's route took 37 minutes; the base's first route
 went 14,845, 1,479, 636, 3, 2, 2, 0 violations in 33 minutes.
@@ -144,7 +147,9 @@ ECO 2 buffered all 16 of its pins under the margin.
 ECO 2 misses the hold goal by 0.7 ps: ``ahb_haddr[2]`` to
 ``u_ahb.word_q[0]`` has +9.3 ps at FF in both modes. The register is not
 new, but the change rewired its input cone for the STALL read, and the hold
-step looks only at new registers and links. It is listed in
+step looks only at new registers and links. (Correction, eco2-03 record: the
+change does not edit that cone; two of its new flops joined the register's
+clock leaf and delayed its clock.) It is listed in
 ``signoff/pending``. A repair needs the fix stage's hold repair run on the
 change's routed database, or the step widened to the registers whose cones
 the change edits, then the layout, views and sign-off again.

@@ -43,3 +43,9 @@ flow-13,eco2,74.2,0,9.3,0,0,7157,49517,7d279e6
 release-03,final,74.5,0,11.2,0,0,7149,49462,15489ca
 release-03,eco1,65.4,0,10.7,0,0,7190,49762,09c2319
 eco2-03,eco2,73.6,0,10.9,0,0,7158,49534,031d3f3
+flow-14,final,74.5,0,11.2,0,0,7149,49462,06b41d8
+flow-14,eco1,65.4,0,10.7,0,0,7190,49762,06b41d8
+flow-14,eco2,73.6,0,10.9,0,0,7158,49534,06b41d8
+release-04,final,74.5,0,11.2,0,0,7149,49462,06b41d8
+release-04,eco1,65.4,0,10.7,0,0,7190,49762,06b41d8
+release-04,eco2,73.6,0,10.9,0,0,7158,49534,06b41d8

@@ -35,17 +35,17 @@ ackee_mdp_eco1,wire_length_um,375994
 ackee_mdp_eco2,bench_message_latency_cycles,5
 ackee_mdp_eco2,bench_messages_per_kcycle,977
 ackee_mdp_eco2,bench_read_latency_cycles,4
-ackee_mdp_eco2,cell_area_um2,7156.81
+ackee_mdp_eco2,cell_area_um2,7158.05
 ackee_mdp_eco2,core_area_um2,23846.8
 ackee_mdp_eco2,die_area_um2,25654.5
-ackee_mdp_eco2,eco_cells,55
+ackee_mdp_eco2,eco_cells,72
 ackee_mdp_eco2,excepted_endpoints,564
 ackee_mdp_eco2,exceptions,10
-ackee_mdp_eco2,hold_slack_ns,0.009324
+ackee_mdp_eco2,hold_slack_ns,0.010917
 ackee_mdp_eco2,max_delays_ns,1.0667
 ackee_mdp_eco2,period_ns,1.0667
 ackee_mdp_eco2,power_mw,137.169
-ackee_mdp_eco2,setup_slack_ns,0.074219
+ackee_mdp_eco2,setup_slack_ns,0.073592
 ackee_mdp_eco2,synth_cells,42762
 ackee_mdp_eco2,timed_endpoints,44656
-ackee_mdp_eco2,wire_length_um,375135
+ackee_mdp_eco2,wire_length_um,375149
