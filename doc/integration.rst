@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-The committed views of all three revisions come from flow-13's databases, which are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
+The committed views of the base and ECO 1 come from flow-13's databases and those of ECO 2 from eco2-03's; flow-14, the release run from a fresh clone, rebuilt the same databases byte for byte. They are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
 
 Views
 -----
@@ -150,7 +150,7 @@ Checks
 
 ``make check-views`` checks the views against each other and against the database. It fails unless the LEF's pins equal the netlist's ports in name and direction and lie on the database's layers, the LEF's size equals the die, the supply pins are on M9 and the GDS has its top cell and extent. Every Liberty file must have a pin for every port, the SDC's clocks as its clock pins, and an arc on every port but those named above. The fast model's worst clock-to-output must be at most 0.8 of the slow one's. Both SDC files must name only ports and pins of the netlist, and neither may source a file, call ``at_mean_arrival`` or read the flow's settings. ``make check-views-cases`` spoils one view at a time with the scripts in ``tests/cases/views/`` and passes only when the check fails on the line that the case is about.
 
-The views of flow-13's databases pass all 30 lines of ``make check-views`` in each revision (base, ECO 1 and ECO 2). In flow-13's sign-offs of the three revisions the committed views passed the ``rebuilt`` check against the built ones, 6 of 6 files each. On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. The cases have not been run on any views since flow-09's.
+The views of flow-13's databases pass all 30 lines of ``make check-views`` in each revision (base, ECO 1 and ECO 2), and so do ECO 2's views of eco2-03. In flow-14's sign-offs of the three revisions the committed views passed the ``rebuilt`` check against the built ones. On flow-09's database each of the 11 cases failed on its own line, and with a spoiled LEF and a slow model whose insertion delay was raised by 30 ps the ``rebuilt`` check failed on both files. On the release 1.1 views of all three revisions (the databases of flow-14) ``make check-views-cases`` ran the 11 cases again, and each failed the check on its own line.
 
 Port timing
 -----------
@@ -242,7 +242,7 @@ No port arc passes through a register-file macro: the only port with a path to a
 
 The core ports leave a window of 79 to 132 ps at the slow corner between setup and hold, measured at the block's clock pin. The cluster's tree must therefore deliver ``core_clk`` to the block's pin earlier than to the cores' registers, by about the block's own insertion delay.
 
-ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-13's database) differ from the base by 2 ps or less, except at the AHB ports, ``fabric_rst_n`` and ``scan_en``:
+ECO 2's views (``make views-timing REVISION=eco2`` on its layout of eco2-03, the same database as flow-14's) differ from the base by 2 ps or less, except at the AHB ports, ``fabric_rst_n`` and ``scan_en``. ECO 2 put hold buffers in front of fabric-clock registers, among them ``u_ahb.word_q[0]`` behind ``ahb_haddr[2]`` (eco2-03 record), so some of these inputs must arrive earlier:
 
 .. list-table:: Port timing of ECO 2 where it differs from the base by more than 2 ps (slow / typical / fast, ps)
    :header-rows: 1
@@ -250,18 +250,18 @@ ECO 2's views (``make views-timing REVISION=eco2`` on its layout on flow-13's da
    * - Ports
      - Base
      - ECO 2
-   * - AHB inputs hold
-     - 49 / 49 / 49
-     - 52 / 54 / 53
+   * - AHB inputs setup
+     - 54 / 25 / 10
+     - 62 / 32 / 16
    * - AHB outputs clock-to-output
      - 240-745 / 178-558 / 142-448
-     - 245-765 / 182-572 / 145-460
+     - 245-764 / 182-572 / 145-460
    * - ``fabric_rst_n`` setup, hold
      - 93 / 54 / 33, 36 / 37 / 38
-     - 103 / 60 / 38, 32 / 37 / 39
+     - 121 / 72 / 46, 32 / 38 / 40
    * - ``scan_en`` setup, hold
      - 4408 / 3152 / 2608, 301 / 221 / 177
-     - 4408 / 3149 / 2605, 298 / 217 / 173
+     - 4407 / 3149 / 2605, 298 / 217 / 173
 
 ECO 1's views (``make views-timing REVISION=eco1`` on its layout on flow-13's database) differ from the base by 2 ps or less, except at the ports below. ECO 1 gives ``coreN_wb_hold`` a clock-to-output arc, and the writeback and wait inputs now also feed the hold logic, so they must arrive earlier:
 
@@ -352,6 +352,6 @@ Open points
 -----------
 
 * The models carry no OCV derate (see above).
-* Hold at the fast corner is +11.2 ps inside the base and +10.7 ps inside ECO 1 (flow-13), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. ECO 2 has +9.3 ps on one AHB path (``ahb_haddr[2]`` to the read data register), under that goal, and its layout has not been repaired yet.
+* Hold at the fast corner is +11.2 ps inside the base, +10.7 ps inside ECO 1 and +10.9 ps inside ECO 2 (flow-14), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. That room is 0.7 to 1.2 ps: a cluster that times the block flat may find hold misses inside it.
 * The ``core_rst_n`` port budget of 400 ps is met with +74.5 ps at SS in the base. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the west end by about 200 ps at SS, which the budget covers.
 * The ECO 1 hold contract waits on the core team's approval.

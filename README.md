@@ -103,4 +103,3 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 - **Estimates.** Paths through the register-file macro, the slow and fast `core_clk` insertion delays, the macro power and the drop rest on the macro's typical-only view. The timing models carry no OCV derate (see the integration notes).
 - **ECO 1 contract.** The hold contract of ECO 1 waits on the core team's approval (integration notes).
 - `eco_route`'s retry after DRT-1231 has started once (ECO 1 on flow-09) and been stopped for memory; no later route needed it, so it has never completed.
-- The spoiled-view cases of `make check-views-cases` ran on ECO 2's 1.1 views (eco2-03: all 11 fail the check as they must); on the base's and ECO 1's views they were last run on flow-09's.
