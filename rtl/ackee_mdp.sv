@@ -164,14 +164,28 @@ module ackee_mdp #(
   end
 
   // STATUS HANDSHAKE SYNCHRONIZERS
+  // The status path carries core-domain state, so its fabric side (the
+  // request, the acknowledge synchronizer and the copy) is reset by the core
+  // reset as the fabric domain sees it, and the fabric reset does not touch
+  // it. Snapshots keep coming through a fabric reset. The core side is reset
+  // by neither, so that no reset moves the acknowledge of a handshake in
+  // progress.
   logic         status_request;
   logic         status_request_core;
   logic         status_ack;
   logic         status_ack_fabric;
   logic [127:0] status_hold;
+  logic         status_core_rst_n;
+  logic         core_rst_n_fabric;
+  logic         status_rst_n;
 
-  // The core reset is kept off the request synchronizer, so that a core reset
-  // alone never moves the core side of a status handshake in progress.
+  mdp_sync u_core_reset_sync (
+    .clk      (fabric_clk),
+    .rst_n    (1'b1),
+    .async_in (status_core_rst_n),
+    .sync_out (core_rst_n_fabric)
+  );
+
   mdp_sync u_status_request_sync (
     .clk      (core_clk),
     .rst_n    (1'b1),
@@ -179,13 +193,13 @@ module ackee_mdp #(
     .sync_out (status_request_core)
   );
 
-  // Reset to acknowledged, so that after a fabric reset the request is raised
-  // only once the acknowledge of an earlier request has been seen low.
+  // Reset to acknowledged, so that after a reset the request is raised only
+  // once the acknowledge of an earlier request has been seen low.
   mdp_sync #(
     .RESET_VALUE (1'b1)
   ) u_status_ack_sync (
     .clk      (fabric_clk),
-    .rst_n    (fabric_rst_n),
+    .rst_n    (status_rst_n),
     .async_in (status_ack),
     .sync_out (status_ack_fabric)
   );
@@ -213,6 +227,7 @@ module ackee_mdp #(
     .occupancy      (occupancy),
     .wait_bits      (wait_bits),
     .status_request (status_request_core),
+    .status_rst_n   (status_core_rst_n),
     .status_ack     (status_ack),
     .status_hold    (status_hold)
   );
@@ -234,6 +249,8 @@ module ackee_mdp #(
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .enable         (fabric_enable),
+    .core_rst_n     (core_rst_n_fabric),
+    .status_rst_n   (status_rst_n),
     .status_request (status_request),
     .status_ack     (status_ack_fabric),
     .status_hold    (status_hold)

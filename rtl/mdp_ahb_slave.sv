@@ -20,6 +20,8 @@ module mdp_ahb_slave #(
 
   output logic [7:0]   enable,
 
+  input  logic         core_rst_n,      // synchronized
+  output logic         status_rst_n,
   output logic         status_request,
   input  logic         status_ack,      // synchronized
   input  logic [127:0] status_hold      // core domain, stable while acknowledged
@@ -72,18 +74,33 @@ module mdp_ahb_slave #(
   // STATUS HANDSHAKE
   // The request is raised once the acknowledge is seen low and lowered once it
   // is seen high, which makes its next value the inverse of the acknowledge.
+  // The handshake and the copy are reset by the synchronized core reset, not
+  // by rst_n. A reset that the synchronizer shows for one edge is stretched
+  // to two, so that a request that it cuts short has been answered in the
+  // core domain before the acknowledge is sampled again. While the core is
+  // in reset every field of the status is zero, and so is the copy: after
+  // power-up, when both resets are held, a read returns the reset state.
+  logic         core_rst_n_q;
   logic         request_q;
   logic [127:0] status_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    core_rst_n_q <= core_rst_n;
+  end
+
+  assign status_rst_n = core_rst_n && core_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    if (!status_rst_n)
       request_q <= 1'b0;
     else
       request_q <= !status_ack;
   end
 
   always_ff @(posedge clk) begin
-    if (request_q && status_ack)
+    if (!status_rst_n)
+      status_q <= 128'd0;
+    else if (request_q && status_ack)
       status_q <= status_hold;
   end
 

@@ -19,6 +19,7 @@ module mdp_ingress #(
   input  logic [23:0]  occupancy,       // 3 bits per core
   input  logic [63:0]  wait_bits,       // 8 bits per core
   input  logic         status_request,  // synchronized
+  output logic         status_rst_n,    // registered rst_n, for the fabric side
   output logic         status_ack,
   output logic [127:0] status_hold      // 16 bits per core
 );
@@ -111,7 +112,9 @@ module mdp_ingress #(
   // The acknowledge and the hold registers are left out of the core reset.
   // A reset that moved the acknowledge could answer a request that the fabric
   // side has just raised while a new snapshot is being taken, so the handshake
-  // is started by the fabric reset alone.
+  // is started from the fabric side alone, by the core reset as synchronized
+  // there. The hold registers change only when a new request is seen, so they
+  // are stable while the fabric side copies them.
   logic         status_ack_q;
   logic [127:0] status_hold_q;
   logic [127:0] live_status;
@@ -128,5 +131,16 @@ module mdp_ingress #(
 
   assign status_ack = status_ack_q;
   assign status_hold = status_hold_q;
+
+  // The fabric side of the handshake takes the core reset from this register,
+  // so that the crossing starts at a register beside the snapshot and not at
+  // the end of the reset's trunk.
+  logic status_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    status_rst_n_q <= rst_n;
+  end
+
+  assign status_rst_n = status_rst_n_q;
 
 endmodule

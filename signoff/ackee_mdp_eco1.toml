@@ -93,8 +93,8 @@ reason = "no register of this revision has writable bits above bit 7"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack"]
-reason = "core enables and the status request and acknowledge are levels, each through its own two-flop synchronizer"
+from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack", "u_ingress.status_rst_n_q"]
+reason = "core enables, the status request and acknowledge, and the registered core reset for the fabric side of the status handshake are levels, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

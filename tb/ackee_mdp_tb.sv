@@ -1014,10 +1014,6 @@ module ackee_mdp_tb;
     real oldest;
     real newest;
     bit fresh;
-    // The handshake stops while fabric_rst_n is low, so a read soon after a fabric reset may return an older
-    // snapshot and is not judged. A core reset leaves the handshake running.
-    if (dp_start < last_fabric_reset_time + 50.0)
-      return;
     oldest = dp_start - SNAPSHOT_AGE - core_period - 0.0005;
     newest = dp_start - 2.0 * FABRIC_HALF - core_period + 0.0005;
     count_status_checked++;

@@ -272,7 +272,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        if (!req_wb_valid[n] && chance(writeback_rate))
          writeback(n, random_writeback_address(), random32());
        if (!req_wait_valid[n] && chance(wait_rate))
-@@ -1430,6 +1475,12 @@
+@@ -1426,6 +1471,12 @@
                 model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                 model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                 model.count_reset_beat, model.count_reset_pairs);
@@ -285,7 +285,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      if (count_status_checked != 0)
        $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
                 count_status_checked, count_status_fresh);
-@@ -2761,6 +2812,189 @@
+@@ -2757,6 +2808,189 @@
      check_settled_status(8'hff);
    endtask
  
@@ -475,7 +475,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    // MAIN
    initial begin : main
      initialise();
-@@ -2791,6 +3025,8 @@
+@@ -2787,6 +3021,8 @@
        test_random();
      else if (test_name == "workload")
        test_workload();

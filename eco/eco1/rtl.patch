@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
 --- a/rtl/ackee_mdp.sv
 +++ b/rtl/ackee_mdp.sv
-@@ -257,6 +257,7 @@
+@@ -274,6 +274,7 @@
      .wb_valid      (core0_wb_valid),
      .wb_addr       (core0_wb_addr),
      .wb_data       (core0_wb_data),
@@ -9,7 +9,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core0_wait_valid),
      .wait_thread   (core0_wait_thread),
      .enable        (core_enable[0]),
-@@ -284,6 +285,7 @@
+@@ -301,6 +302,7 @@
      .wb_valid      (core1_wb_valid),
      .wb_addr       (core1_wb_addr),
      .wb_data       (core1_wb_data),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core1_wait_valid),
      .wait_thread   (core1_wait_thread),
      .enable        (core_enable[1]),
-@@ -311,6 +313,7 @@
+@@ -328,6 +330,7 @@
      .wb_valid      (core2_wb_valid),
      .wb_addr       (core2_wb_addr),
      .wb_data       (core2_wb_data),
@@ -25,7 +25,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core2_wait_valid),
      .wait_thread   (core2_wait_thread),
      .enable        (core_enable[2]),
-@@ -338,6 +341,7 @@
+@@ -355,6 +358,7 @@
      .wb_valid      (core3_wb_valid),
      .wb_addr       (core3_wb_addr),
      .wb_data       (core3_wb_data),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core3_wait_valid),
      .wait_thread   (core3_wait_thread),
      .enable        (core_enable[3]),
-@@ -365,6 +369,7 @@
+@@ -382,6 +386,7 @@
      .wb_valid      (core4_wb_valid),
      .wb_addr       (core4_wb_addr),
      .wb_data       (core4_wb_data),
@@ -41,7 +41,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core4_wait_valid),
      .wait_thread   (core4_wait_thread),
      .enable        (core_enable[4]),
-@@ -392,6 +397,7 @@
+@@ -409,6 +414,7 @@
      .wb_valid      (core5_wb_valid),
      .wb_addr       (core5_wb_addr),
      .wb_data       (core5_wb_data),
@@ -49,7 +49,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core5_wait_valid),
      .wait_thread   (core5_wait_thread),
      .enable        (core_enable[5]),
-@@ -419,6 +425,7 @@
+@@ -436,6 +442,7 @@
      .wb_valid      (core6_wb_valid),
      .wb_addr       (core6_wb_addr),
      .wb_data       (core6_wb_data),
@@ -57,7 +57,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core6_wait_valid),
      .wait_thread   (core6_wait_thread),
      .enable        (core_enable[6]),
-@@ -446,6 +453,7 @@
+@@ -463,6 +470,7 @@
      .wb_valid      (core7_wb_valid),
      .wb_addr       (core7_wb_addr),
      .wb_data       (core7_wb_data),
@@ -65,7 +65,7 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
      .wait_valid    (core7_wait_valid),
      .wait_thread   (core7_wait_thread),
      .enable        (core_enable[7]),
-@@ -457,16 +465,7 @@
+@@ -474,16 +482,7 @@
    );
  
    // TIE-OFFS

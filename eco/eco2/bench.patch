@@ -124,7 +124,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    initial begin
      #200000.0;
      $display("BENCH FAIL watchdog expired in test %s", test_name);
-@@ -1065,6 +1069,8 @@
+@@ -1061,6 +1065,8 @@
      end
      if (dp_addr == ADDR_ENABLE)
        expected = {24'h0, ahb_enable_model};
@@ -133,7 +133,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      else if (dp_addr == ADDR_PARAMS)
        expected = 32'(depth);
      else
-@@ -1087,8 +1093,10 @@
+@@ -1083,8 +1089,10 @@
    task automatic fabric_edge();
      bit taken;
      bit phase_ended;
@@ -144,7 +144,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        if (dp_active) begin
          ahb_done++;
          if (dp_error)
-@@ -1111,14 +1119,17 @@
+@@ -1107,14 +1115,17 @@
  
      // data phase ends
      phase_ended = 0;
@@ -162,7 +162,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
  
      // address phase
      taken = applied_op.sel && applied_hready && applied_op.trans[1];
-@@ -1406,6 +1417,9 @@
+@@ -1426,6 +1437,9 @@
                 model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                 model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                 model.count_reset_beat, model.count_reset_pairs);
@@ -172,7 +172,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      if (count_status_checked != 0)
        $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
                 count_status_checked, count_status_fresh);
-@@ -2406,6 +2420,144 @@
+@@ -2757,6 +2771,144 @@
      check_settled_status(8'hff);
    endtask
  
@@ -317,7 +317,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    // MAIN
    initial begin : main
      initialise();
-@@ -2436,6 +2588,8 @@
+@@ -2787,6 +2939,8 @@
        test_random();
      else if (test_name == "workload")
        test_workload();

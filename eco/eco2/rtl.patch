@@ -11,7 +11,7 @@
 diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
 --- a/rtl/ackee_mdp.sv
 +++ b/rtl/ackee_mdp.sv
-@@ -190,6 +190,51 @@
+@@ -204,6 +204,55 @@
      .sync_out (status_ack_fabric)
    );
  
@@ -35,15 +35,19 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
 +    .stall         (stall)
 +  );
 +
++  // The bit is core-domain state, so its synchronizer is reset by neither
++  // reset: a fabric reset alone leaves the bit as it was, and a read in the
++  // first cycle after it returns the bit.
 +  mdp_sync u_stall_sync (
 +    .clk      (fabric_clk),
-+    .rst_n    (fabric_rst_n),
++    .rst_n    (1'b1),
 +    .async_in (stall),
 +    .sync_out (stall_fabric)
 +  );
 +
-+  // The clear handshake is reset like the status handshake: the core side by
-+  // neither reset, the acknowledge synchronizer to acknowledged.
++  // The clear is fabric-domain state, so the fabric side of its handshake is
++  // reset by the fabric reset, the acknowledge synchronizer to acknowledged,
++  // and its core side by neither reset.
 +  mdp_sync u_stall_clear_request_sync (
 +    .clk      (core_clk),
 +    .rst_n    (1'b1),
@@ -63,39 +67,17 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
    // INGRESS
    logic [7:0]   stage_write;
    logic [255:0] stage_words;
-@@ -221,22 +266,25 @@
-   mdp_ahb_slave #(
-     .STAGING_DEPTH (STAGING_DEPTH)
-   ) u_ahb (
--    .clk            (fabric_clk),
--    .rst_n          (fabric_rst_n),
--    .ahb_hsel       (ahb_hsel),
--    .ahb_haddr      (ahb_haddr),
--    .ahb_htrans     (ahb_htrans),
--    .ahb_hwrite     (ahb_hwrite),
--    .ahb_hsize      (ahb_hsize),
--    .ahb_hwdata     (ahb_hwdata),
--    .ahb_hready     (ahb_hready),
--    .ahb_hrdata     (ahb_hrdata),
--    .ahb_hreadyout  (ahb_hreadyout),
--    .ahb_hresp      (ahb_hresp),
--    .enable         (fabric_enable),
+@@ -249,11 +298,14 @@
+     .ahb_hreadyout  (ahb_hreadyout),
+     .ahb_hresp      (ahb_hresp),
+     .enable         (fabric_enable),
+-    .core_rst_n     (core_rst_n_fabric),
+-    .status_rst_n   (status_rst_n),
 -    .status_request (status_request),
 -    .status_ack     (status_ack_fabric),
 -    .status_hold    (status_hold)
-+    .clk                 (fabric_clk),
-+    .rst_n               (fabric_rst_n),
-+    .ahb_hsel            (ahb_hsel),
-+    .ahb_haddr           (ahb_haddr),
-+    .ahb_htrans          (ahb_htrans),
-+    .ahb_hwrite          (ahb_hwrite),
-+    .ahb_hsize           (ahb_hsize),
-+    .ahb_hwdata          (ahb_hwdata),
-+    .ahb_hready          (ahb_hready),
-+    .ahb_hrdata          (ahb_hrdata),
-+    .ahb_hreadyout       (ahb_hreadyout),
-+    .ahb_hresp           (ahb_hresp),
-+    .enable              (fabric_enable),
++    .core_rst_n          (core_rst_n_fabric),
++    .status_rst_n        (status_rst_n),
 +    .status_request      (status_request),
 +    .status_ack          (status_ack_fabric),
 +    .status_hold         (status_hold),
@@ -108,8 +90,8 @@ diff -ruN a/rtl/ackee_mdp.sv b/rtl/ackee_mdp.sv
 diff -ruN a/rtl/mdp_ahb_slave.sv b/rtl/mdp_ahb_slave.sv
 --- a/rtl/mdp_ahb_slave.sv
 +++ b/rtl/mdp_ahb_slave.sv
-@@ -22,7 +22,11 @@
- 
+@@ -24,7 +24,11 @@
+   output logic         status_rst_n,
    output logic         status_request,
    input  logic         status_ack,      // synchronized
 -  input  logic [127:0] status_hold      // core domain, stable while acknowledged
@@ -121,7 +103,7 @@ diff -ruN a/rtl/mdp_ahb_slave.sv b/rtl/mdp_ahb_slave.sv
  );
  
    // ADDRESS PHASE
-@@ -89,6 +93,29 @@
+@@ -106,6 +110,29 @@
  
    assign status_request = request_q;
  
@@ -151,7 +133,7 @@ diff -ruN a/rtl/mdp_ahb_slave.sv b/rtl/mdp_ahb_slave.sv
    // READ DATA
    logic [15:0] core_status;
    logic [31:0] status_word;
-@@ -107,6 +134,8 @@
+@@ -124,6 +151,8 @@
    always_comb begin
      if (word_q == 6'h00)
        ahb_hrdata = {24'd0, enable_q};

@@ -105,11 +105,18 @@ set_output_delay {*}$fabric_clock -max 1000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[15]}]
 
 # CLOCK CROSSINGS
-# core_clk and fabric_clk are asynchronous. Every crossing ends on a two-flop
-# synchronizer or a Gray-coded snapshot, and is bounded to one core period so
-# that a snapshot's bits arrive within one cycle of each other.
+# core_clk and fabric_clk are asynchronous. Single signals cross as levels,
+# each into a two-flop synchronizer. These are the enables and the status
+# request into the core domain, and the status acknowledge and the registered
+# core reset into the fabric domain. ECO 2 adds its stall bit and its clear
+# acknowledge into the fabric domain and its clear request into the core
+# domain. The status snapshot crosses as held data. The core domain loads its
+# hold registers when it sees a new request and keeps them until the next,
+# and the fabric domain copies them once the synchronized acknowledge answers
+# that request. Every crossing is bounded to one core period, so the bits of a
+# snapshot have settled well before they are copied.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Same bound for the fabric to core direction (enables and the clear toggle).
+# Same bound for the fabric to core direction.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # A synchronizer samples at any phase, so a hold check across the crossing has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -55,9 +55,10 @@ set_output_delay {*}$fabric_clock -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
 
 # CLOCK CROSSINGS
-# The functional crossings stay in place while shifting. They end on
-# synchronizers or Gray-coded snapshots and keep the one core period bound of
-# the functional mode.
+# The functional crossings stay in place while shifting: levels into two-flop
+# synchronizers and the status snapshot as held data copied under its request
+# and acknowledge handshake (see the functional mode). They keep the one core
+# period bound of the functional mode.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Same bound for the fabric to core direction.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
