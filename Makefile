@@ -34,7 +34,7 @@ test:
 
 # CONTINUOUS INTEGRATION
 
-ci: test eco1-ci eco2-ci liberty-order-case flow-ci early check-floorplan
+ci: test eco1-ci eco2-ci liberty-order-case check-offsets-case flow-ci early check-floorplan route-drc-cases
 
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB)
@@ -49,7 +49,8 @@ signoff_checks = \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(2) XCHECK_OUT=$(CHECKS_BUILD)/xcheck-$(3) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(2) SCAN_OUT=$(CHECKS_BUILD)/scan-$(3) || status=1; \
-	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) CHECK_OUT=$(CHECKS_BUILD)/targets-$(3) || status=1;
+	$(MAKE) --no-print-directory check-targets CHECK_DB=$(2) CHECK_OUT=$(CHECKS_BUILD)/targets-$(3) || status=1; \
+	$(MAKE) --no-print-directory check-offsets || status=1;
 
 # The three revisions are separate goals of a sub-make with -k, so that each is
 # judged even when another fails. With -j2, the base's sign-off and ECO 1's

@@ -24,3 +24,32 @@ clock-report:
 
 power-groups:
 	python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json
+
+# OFFSET LIST
+# The clock tree step writes the registers that it clocks early, and the three
+# sign-off configurations include the committed copy, which must equal the
+# list of the database being signed off.
+OFFSETS_BUILT ?= build/flow/clock_offsets.toml
+OFFSETS_COMMITTED := signoff/ackee_mdp.offsets.toml
+OFFSETS_CASE := build/checks/offsets_case.toml
+
+.PHONY: offsets-commit check-offsets check-offsets-case
+offsets-commit:
+	cp $(OFFSETS_BUILT) $(OFFSETS_COMMITTED)
+
+check-offsets:
+	@test -f $(OFFSETS_BUILT) || { echo "check-offsets: FAIL, no list at $(OFFSETS_BUILT)"; exit 1; }
+	@test -f $(OFFSETS_COMMITTED) || { echo "check-offsets: FAIL, no list at $(OFFSETS_COMMITTED)"; exit 1; }
+	@if ! cmp -s $(OFFSETS_BUILT) $(OFFSETS_COMMITTED); then \
+	  echo "check-offsets: FAIL, $(OFFSETS_COMMITTED) differs from $(OFFSETS_BUILT)"; \
+	  diff $(OFFSETS_COMMITTED) $(OFFSETS_BUILT) | head -5; exit 1; fi
+	@echo "check-offsets: PASS, $$(grep -c '^  "' $(OFFSETS_COMMITTED)) registers listed as the clock tree step wrote them"
+
+# A list with its last register left out must fail.
+check-offsets-case:
+	@mkdir -p $(dir $(OFFSETS_CASE))
+	@awk '/^  "/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i != last) print line[i] }' \
+	  $(OFFSETS_COMMITTED) > $(OFFSETS_CASE)
+	@if $(MAKE) --no-print-directory check-offsets OFFSETS_BUILT=$(OFFSETS_CASE) > $(OFFSETS_CASE).log 2>&1; then \
+	  echo "check-offsets-case: the check passed a list with a register left out"; exit 1; fi
+	@echo "check-offsets-case: $$(grep FAIL $(OFFSETS_CASE).log)"

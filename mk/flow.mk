@@ -82,10 +82,16 @@ $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place.hash $(FLOW_BUILD)/global_place.od
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.hash $(FLOW_BUILD)/place.odb
 	$(ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts_offsets.toml $(FLOW_BUILD)/clock_offsets.toml
 	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# The detailed router fails only on unrouted nets, so its final report is
+# checked here and any violation left in it stops the stage.
+route_drc = tclsh $(FLOW_SCRIPT_DIR)/route_drc.tcl $(1)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.hash $(FLOW_BUILD)/cts.odb
 	$(ORFS) do-route
+	$(call route_drc,$(FLOW_REPORTS)/5_route_drc.rpt)
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.hash $(FLOW_BUILD)/route.odb
@@ -197,6 +203,20 @@ check-floorplan-cases: $(PLACED_ODB)
 	    echo "$$name: the check passed a spoiled database"; exit 1; fi; \
 	  grep -E '^FAIL|passed, ' $$log | sed "s/^/$$name: /"; \
 	done
+
+# ROUTER REPORT CASES
+# The check must fail on a report with violations and on a missing report, and
+# pass an empty one.
+ROUTE_CASES := $(FLOW_PROJECT)/tests/cases/route
+route_drc_case = out=$$($(call route_drc,$(1))); status=$$?; echo "$$out"; \
+  if [ $$status -ne $(2) ] || ! echo "$$out" | grep -q '$(3)'; then \
+    echo "route-drc-cases: $(notdir $(1)) gave status $$status, where status $(2) and '$(3)' are expected"; exit 1; fi
+
+.PHONY: route-drc-cases
+route-drc-cases:
+	@$(call route_drc_case,$(ROUTE_CASES)/violations.rpt,1,: 3 violations left)
+	@$(call route_drc_case,$(ROUTE_CASES)/missing.rpt,1,no readable report)
+	@$(call route_drc_case,$(ROUTE_CASES)/empty.rpt,0,no violations)
 
 # STAGE REPORT
 # make flow-report-global_place (or place, cts): timing at both corners, cells

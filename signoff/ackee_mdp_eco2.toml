@@ -1,4 +1,5 @@
-include = "signoff/ackee_mdp.limits.toml"
+# The offset list is the clock tree step's own (make offsets-commit).
+include = ["signoff/ackee_mdp.limits.toml", "signoff/ackee_mdp.offsets.toml"]
 design = "build/eco2/$source/design.json"
 
 # source = "case" judges the unchanged RTL with this change's testbench (make
@@ -57,14 +58,6 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
-
-# The flow's clock-tree step picks, bit by bit, the registers that a data
-# input reaches with little hold and whose own paths have hold to spare, and
-# clocks them early by a tenth of the latency. The patterns name the register
-# groups it picks from.
-[[timing.offset]]
-name = ["u_ingress.msg_words_p1*", "u_ingress.msg_header_p1*", "u_ingress.msg_valid_p1*", "u_slice_*.u_read_*.addr_p1*", "u_slice_*.u_arbiter.writeback_addr*", "u_slice_*.u_arbiter.writeback_valid*", "u_slice_*.u_full_empty.wait_take*"]
-reason = "input-port registers are clocked early to cancel the derate spread that the input budgets' mean-arrival reference opens at hold"
 
 [[macro]]
 name = "fakeregfile_128x64"

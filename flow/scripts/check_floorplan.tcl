@@ -24,16 +24,20 @@ if {[catch {
   lassign [floorplan::core_box] core_x0 core_y0 core_x1 core_y1
 
   # UTILIZATION
-  # Standard cells and macros over the core, without taps and fill.
+  # Counted as check-targets counts it: macros and every standard cell but
+  # fill, decap, well taps and end caps, over the core area.
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP ENDCAP_POST}} continue
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {![$master isBlock] && ([$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+        || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]])} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {100.0 * $area / $unit / $unit / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-  result utilization [expr {abs($utilization - 46.0) <= 8.0}] [format "%.1f%% (target 46%% within 8 points)" $utilization]
+  set utilization_target 46.0
+  set utilization_band 3.0
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+    [format "%.1f%% (target %.0f%% within %.0f points)" $utilization $utilization_target $utilization_band]
 
   # MACROS: ORIENTATION, SLOT AND HALO
   set macros [floorplan::regfile_macros]

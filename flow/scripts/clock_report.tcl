@@ -330,31 +330,30 @@ foreach clock $clocks {
 }
 
 # LISTED OFFSETS
-# The registers that the base's sign-off configuration lists under
-# [[timing.offset]] (clocked early on purpose), against the mean of the
-# core_clk registers and against the port registers that are not listed.
-set config [file join $project signoff/ackee_mdp.toml]
-if {![file isfile $config]} { fail "no sign-off configuration at $config" }
+# The registers that the sign-off configurations list under [[timing.offset]]
+# (the clock tree step's list of registers clocked early), against the mean of
+# the core_clk registers and against the port registers that are not listed.
+set config [file join $project signoff/ackee_mdp.offsets.toml]
+if {![file isfile $config]} { fail "no offset list at $config" }
 set handle [open $config]
 set text [read $handle]
 close $handle
-if {![regexp {\[\[timing\.offset\]\]\s*\nname\s*=\s*\[([^\]]*)\]} $text -> listed]} {
+if {![regexp {\[\[timing\.offset\]\]\s*\nname\s*=\s*\[\n(.*?)\n\]} $text -> listed]} {
   fail "no \[\[timing.offset\]\] name list in $config"
 }
-set patterns [regexp -all -inline {"[^"]*"} $listed]
-set patterns [lmap pattern $patterns { string trim $pattern {"} }]
-if {![llength $patterns]} { fail "the \[\[timing.offset\]\] name list in $config is empty" }
+set listed_names [dict create]
+foreach line [split $listed \n] {
+  if {![regexp {^\s*"([^"]+)",?\s*$} $line -> listed_name]} { fail "unparsed line in $config: $line" }
+  dict set listed_names $listed_name 1
+}
+if {![dict size $listed_names]} { fail "the \[\[timing.offset\]\] name list in $config is empty" }
 set early {}
 set others {}
 dict for {name entry} $offsets {
   lassign $entry owner value
   if {$owner ne "core_clk"} continue
   set plain [string map {\\ {}} $name]
-  set hit 0
-  foreach pattern $patterns {
-    if {[string match $pattern $plain]} { set hit 1; break }
-  }
-  if {$hit} { lappend early $value } else { lappend others $value }
+  if {[dict exists $listed_names $plain]} { lappend early $value } else { lappend others $value }
 }
 if {![llength $early]} { fail "no core_clk port register matches the listed offsets" }
 set mean [dict get $register_means core_clk]
