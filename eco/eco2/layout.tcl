@@ -77,13 +77,12 @@ eco_gate AOI21x1 stall_hold [list A1 $request_core A2 [qn $clear_ack] B [qn $sta
 set stall_gate [eco_gate OA31x2 stall_d [list A1 $any_north A2 $any_south A3 $stall_hold Y [d $stall]]]
 
 # FABRIC SIDE
-set fabric_reset [eco_net fabric_reset]
 set fabric_reset_n [eco_net fabric_reset_n]
 eco_gate BUFx2 fabric_reset_n [list A [eco_input_net fabric_rst_n] Y $fabric_reset_n]
-eco_gate INVx1 fabric_reset [list A $fabric_reset_n Y $fabric_reset]
 
-eco_gate NOR2x1 stall_meta_d [list A $fabric_reset B [qn $stall] Y [d $stall_meta]]
-eco_gate NOR2x1 stall_sync_d [list A $fabric_reset B [qn $stall_meta] Y [d $stall_sync]]
+# The stall synchronizer is reset by neither reset.
+eco_gate INVx1 stall_meta_d [list A [qn $stall] Y [d $stall_meta]]
+eco_gate INVx1 stall_sync_d [list A [qn $stall_meta] Y [d $stall_sync]]
 eco_gate NAND2x1 ack_meta_d [list A $fabric_reset_n B [qn $clear_ack] Y [d $ack_meta]]
 eco_gate NAND2x1 ack_sync_d [list A $fabric_reset_n B [qn $ack_meta] Y [d $ack_sync]]
 

@@ -21,6 +21,12 @@ proc eco_blocking_nets {cells nets} {
     set box [$cell getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  return [eco_nets_in_boxes $boxes $nets {M1 V1 M2}]
+}
+
+# Nets other than those given with a wire shape on the given layers (all
+# layers when none are given) inside any of the boxes, in database units.
+proc eco_nets_in_boxes {boxes nets {layers {}}} {
   set skip {}
   foreach net $nets { dict set skip [$net getName] 1 }
   set blocking {}
@@ -37,7 +43,7 @@ proc eco_blocking_nets {cells nets} {
       while {!$found && [$paths getNextShape $pathShape]} {
         set shape [$pathShape cget -shape]
         set layer [$shape getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} continue
+        if {$layer eq "NULL" || ([llength $layers] && [$layer getName] ni $layers)} continue
         set x0 [$shape xMin]
         set y0 [$shape yMin]
         set x1 [$shape xMax]
@@ -132,11 +138,31 @@ proc eco_route {nets drc_report {cells {}} {attempts 4}} {
       set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $report]]
       puts "eco_route: attempt $attempt ended after [expr {([clock seconds] - $start) / 60}] minutes with $left violations on [llength $names] nets, which are routed again"
       file copy -force $drc_report [file rootname $drc_report]_attempt$attempt.rpt
-      set list [open [file rootname $drc_report]_nets.txt a]
+      set again {}
       foreach name $names {
         set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
         if {$net eq "NULL"} { set net [$block findNet [string range $name 4 end]] }
         if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend again $net
+      }
+
+      # NEIGHBOURS OF THE MARKERS
+      # Routing only the named nets again left ECO 1's 42 violations of
+      # flow-15 in place through three attempts, because the nets that boxed
+      # them in kept their wires. Every net with a wire within a margin of a
+      # marker, 1 um and then 3 um, is routed again with them.
+      set margin [expr {round(($attempt == 1 ? 1.0 : 3.0) * [$block getDbUnitsPerMicron])}]
+      set scale [$block getDbUnitsPerMicron]
+      set boxes {}
+      foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $report] {
+        lappend boxes [list [expr {round($x0 * $scale) - $margin}] [expr {round($y0 * $scale) - $margin}] \
+          [expr {round($x1 * $scale) + $margin}] [expr {round($y1 * $scale) + $margin}]]
+      }
+      if {[llength $boxes] != $left} { error "eco_route: $left violations but [llength $boxes] marker boxes read from $drc_report" }
+      set neighbours [eco_nets_in_boxes $boxes $again]
+      puts "eco_route: [llength $neighbours] more nets have wires within [expr {$margin / double($scale)}] um of a marker and are routed again"
+      set list [open [file rootname $drc_report]_nets.txt a]
+      foreach net [concat $again $neighbours] {
         puts $list [$net getName]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
