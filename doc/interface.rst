@@ -299,7 +299,7 @@ A message is dropped when a wait of its thread takes effect at an edge after the
 Completion
 ~~~~~~~~~~
 
-The current message completes at the edge at which its fourth pair is granted, or at the first edge at which it is dropped while current. A next message that was dropped before it became current completes at the edge after it becomes current, and the write port idles for that edge. Its staging entry is freed at that edge. The next message becomes current at the same edge, and its first pair can be granted at the next edge, so the write port never idles between messages. If no next message is assigned, a message picked at the completion edge becomes current directly.
+The current message completes at the edge at which its fourth pair is granted, or at the first edge at which it is dropped while current. A next message that was dropped before it became current completes at the edge after it becomes current, and the write port idles for that edge. This includes a next message dropped by a wait of its thread that takes effect at the very edge at which it becomes current. Its staging entry is freed at that edge. The next message becomes current at the same edge, and its first pair can be granted at the next edge, so the write port never idles between messages. If no next message is assigned, a message picked at the completion edge becomes current directly.
 
 Latency
 ~~~~~~~
@@ -314,7 +314,7 @@ While a core's enable is clear in the core domain, no new message is picked for 
 AHB-Lite registers
 ------------------
 
-The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fabric_clk`` edge (NONSEQ and SEQ are treated alike). Only 32-bit transfers to word-aligned addresses are supported. A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes nothing. A transfer to an unmapped address reads zero and ignores writes. Read data is driven in the data phase and ``ahb_hrdata`` is otherwise undefined. Write data is taken from the data phase, and a read whose address phase falls in the data phase of a write to the same register returns the written value.
+The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a ``fabric_clk`` edge (NONSEQ and SEQ are treated alike). Only 32-bit transfers to word-aligned addresses are supported. A transfer with ``ahb_hsize`` other than 3'b010 or with ``ahb_haddr[1:0]`` not zero gets the two-cycle ERROR response (``hreadyout`` low and ``hresp`` high, then both high) and changes nothing. A transfer to an unmapped address reads zero and ignores writes. A write to a read-only register gets OKAY and changes nothing. Read data is driven in the data phase and ``ahb_hrdata`` is otherwise undefined. Write data is taken from the data phase, and a read whose address phase falls in the data phase of a write to the same register returns the written value.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -335,7 +335,7 @@ The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` an
    * - 0x08
      - ``PARAMS``
      - RO
-     - [2:0] ``STAGING_DEPTH``.
+     - [2:0] ``STAGING_DEPTH``. Bits 31:3 read as zero.
    * - 0x20 + 4 *N*
      - ``CORE_STATUS`` *N*
      - RO
@@ -344,19 +344,21 @@ The slave is zero-wait. It takes a transfer when ``ahb_hsel``, ``ahb_hready`` an
 Status snapshots
 ~~~~~~~~~~~~~~~~
 
-The status of all cores is sampled in the core domain at one core edge and carried to the fabric domain by a request and acknowledge handshake, one snapshot at a time and continuously. A ``CORE_STATUS`` read returns the latest complete snapshot, and every field of one snapshot is from the same core edge. That edge lies at least one fabric period and at most 14 fabric periods before the read's address phase, because the snapshot is copied only after its acknowledge has passed a two-flop synchronizer. The error bits are sticky and are cleared only by a core reset.
+The status of all cores is sampled in the core domain at one core edge and carried to the fabric domain by a request and acknowledge handshake, one snapshot at a time and continuously. A ``CORE_STATUS`` read returns the latest complete snapshot, and every field of one snapshot is from the same core edge. That edge lies at least one fabric period and at most 14 fabric periods before the ``fabric_clk`` edge that samples the read's address phase, because the snapshot is copied only after its acknowledge has passed a two-flop synchronizer. The error bits are sticky and are cleared only by a core reset.
+
+The fabric side of the handshake is reset by the core reset, brought into the fabric domain through a two-flop synchronizer, and not by ``fabric_rst_n``. A fabric reset alone never stops the snapshots, so a read from the first fabric cycle after its release returns a snapshot within the bounds above. After power-up with both resets held, and from the third fabric edge after the first core reset edge, reads return zero, which is the reset state of every field. They return zero until the first snapshot taken after the release has been copied, which happens at most 11 fabric periods after the last reset edge. That snapshot is taken at least 14 core cycles after the last reset edge, so with the enable set it already shows the initial credits. A core reset of one or two core cycles can pass unseen in the fabric domain, and reads then go on returning snapshots within the bounds above. The slave stays zero-wait throughout.
 
 Enables
 ~~~~~~~
 
-Each enable bit reaches the core domain through a two-flop synchronizer, two to three core cycles after the fabric edge that writes it.
+Each enable bit reaches the core domain through a two-flop synchronizer. The first core edge that acts on a new enable (a pick, the initial credits) lies two to three core cycles after the fabric edge that writes it.
 
 Resets
 ------
 
 Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released.
 
-Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read whose edge *R+1* is not a reset edge goes on through the pipe. At every reset edge the operand outputs are loaded with zero data and low not-ready, so its result appears in cycle *R+4* only if edge *R+4* is not a reset edge, and if edge *R+2* is a reset edge the read sees every full bit set. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
+Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read whose edge *R+1* is not a reset edge goes on through the pipe. At every reset edge the operand outputs are loaded with zero data and low not-ready, so its result appears in cycle *R+4* only if edge *R+4* is not a reset edge, and if edge *R+2* is a reset edge the read sees every full bit set. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A pair granted at the edge before a reset edge is still written. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -365,9 +367,9 @@ Work already accepted when ``core_rst_n`` is first sampled low is treated as fol
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags, so credits are issued again while the enable stays set. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready from the first reset edge on, and so does ``msg_credit``. The dispatcher must drop its credits for the cluster at the same time, and the cores' threads are reset with it, so no thread waits across a core reset (integration rules). A thread that did would read its old a0-a7 as ready, because the reset sets every full bit. The enables and the AHB slave are not affected. The register file contents are kept.
+     - Clears every staged message, all credit counts, the picker, the wait bits and the error bits, sets every full bit, and clears the initial-credit flags and the enable synchronizers, so credits are issued again while the enable stays set. With the enable set, the first initial credit is then pulsed in cycle *R+4* when edge *R* is the last reset edge. Reads, writebacks and waits presented while it is asserted are ignored, and reads return zero data and low not-ready from the first reset edge on, and so does ``msg_credit``. The dispatcher must drop its credits for the cluster at the same time, and the cores' threads are reset with it, so no thread waits across a core reset (integration rules). A thread that did would read its old a0-a7 as ready, because the reset sets every full bit. The enables and the AHB slave's transfer state are not affected, and ``CORE_STATUS`` reads return zero for a while (see `Status snapshots`_). The register file contents are kept.
    * - ``fabric_rst_n``
-     - Clears the enables and the AHB slave's state. From the first reset edge on, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core domain keeps its counts, staged messages and picks. With the enables clear, no new message is picked until firmware sets them again, and initial credits are not issued again.
+     - Clears the enables and the AHB slave's transfer state. It does not touch the status path (see `Status snapshots`_). From the first reset edge on, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The core domain keeps its counts, staged messages and picks. With the enables clear, no new message is picked until firmware sets them again, and initial credits are not issued again.
 
 Requests that meet
 ------------------

@@ -121,6 +121,8 @@ Throughput and latency
 
 A message takes four write slots. A core whose writebacks use half of its cycles has four slots free in eight cycles, so it absorbs one message in about eight cycles, and eight cores absorb about one message per cycle. This holds only if the picker has the next message and thread ready when the last pair of the current one is granted. With one idle slot between messages a core would need ten cycles per message, and the block would accept about 800 messages per 1,000 cycles, below line rate. The picker therefore holds a current and a next message.
 
+In the sustained workload the dispatcher sends a beat of one to eight words, chosen at random, in every cycle in which it holds a credit, taking the eight cores in turn and skipping those without credit, while each core writes back in half of its cycles (to a0-a7 of a random thread in one writeback of ten, otherwise to x1-x9 or x18-x31) and, in half of its cycles, makes a random thread wait again that neither waits nor holds a message.
+
 With a thread waiting and no writebacks, a beat at the pins in cycle 0 is picked at edge 3 and its pairs are granted at edges 4 to 7. The last pair is visible to a read requested in cycle 5, against the limit of cycle 9.
 
 Each core stages up to ``STAGING_DEPTH`` messages, and its credit loop decides how many it can have in flight. A freed entry's credit is pulsed two cycles after the free edge, and the dispatcher may use it one cycle later. With three entries per core and eight cores, the credit loop is never the limit under the sustained workload.
@@ -128,9 +130,9 @@ Each core stages up to ``STAGING_DEPTH`` messages, and its credit loop decides h
 Resets
 ------
 
-Both resets are synchronous and active low. They are timed as inputs of their own clock and reach the control registers directly, with no synchronizer of their own, so that every port accepts a transfer in the first cycle after release. Data registers and the macros have no reset.
+Both resets are synchronous and active low. They are timed as inputs of their own clock and reach the control registers of their own domain directly, with no synchronizer, so that every port accepts a transfer in the first cycle after release. The core reset also resets the fabric side of the status handshake, through a synchronizer (see Clock-domain crossings). Data registers and the macros have no reset.
 
-A core reset alone clears the core domain's control state (staging, credits, picker, wait and full bits, error bits) and issues initial credits again while the enable stays set. The dispatcher must clear its own credits for the cluster with the same reset, because credits that it still held would otherwise exceed the free entries. A fabric reset alone clears the enables and the AHB slave. The core domain keeps its counts and staged messages, and initial credits are not issued again when firmware sets the enables, because the core domain still holds them. The interface note lists every effect.
+A core reset alone clears the core domain's control state (staging, credits, picker, wait and full bits, error bits, enable synchronizers) and issues initial credits again while the enable stays set. The fabric domain's copy of the status then reads as zero, which is the reset state of every field, until a snapshot taken after the release has been copied. The dispatcher must clear its own credits for the cluster with the same reset, because credits that it still held would otherwise exceed the free entries. A fabric reset alone clears the enables and the AHB slave's transfer state, and the status snapshots go on through it. The core domain keeps its counts and staged messages, and initial credits are not issued again when firmware sets the enables, because the core domain still holds them. The interface note lists every effect.
 
 Clock-domain crossings
 ----------------------
@@ -143,18 +145,21 @@ Clock-domain crossings
      - Scheme
    * - Enable of each core (8)
      - fabric, core
-     - Two-flop synchronizer per bit. The enable is a level and a late change by one cycle is harmless.
+     - Two-flop synchronizer per bit, reset by the core reset. The enable is a level and a late change by one cycle is harmless.
    * - Status request
      - fabric, core
      - Two-flop synchronizer. The core side captures a snapshot on its rising edge.
    * - Status acknowledge
      - core, fabric
      - Two-flop synchronizer.
+   * - Core reset, for the status handshake
+     - core, fabric
+     - Two-flop synchronizer (``u_core_reset_sync``), fed from a core-domain register of ``core_rst_n`` beside the snapshot.
    * - Status snapshot (8 x 16 bits)
      - core, fabric
      - Held data. The fabric side copies it only while request and synchronized acknowledge are both high, and the core side changes it only on a new request, so it is stable whenever it is copied.
 
-The core side of the handshake (its request synchronizer, the acknowledge flop and the hold registers) is kept off the core reset, so a core reset alone never moves a handshake in progress. On the fabric side the request resets to 0 and the acknowledge synchronizer resets to 1, so after a fabric reset the request is raised again only once the acknowledge of the earlier request has been seen low. A fabric reset of at least two fabric cycles (an integration rule) outlasts the acknowledge of a request that the reset cut short, so neither reset lets the hold registers change while they are copied. Every crossing path is bounded by one core period with ``set_max_delay`` and has no hold check.
+The core side of the handshake (its request synchronizer, the acknowledge flop and the hold registers) is reset by neither reset, so no reset moves a handshake in progress. The fabric side (the request, the acknowledge synchronizer and the status copy) is reset by the synchronized core reset, stretched to at least two fabric edges, and not by the fabric reset. The request resets to 0 and the acknowledge synchronizer to 1, so after a reset the request is raised again only once the acknowledge of the earlier request has been seen low. The stretch lets a request that the reset cut short be answered in the core domain before the acknowledge is sampled again. The hold registers change only when a new request is seen, so they are stable while they are copied. Every crossing path is bounded by one core period with ``set_max_delay`` and has no hold check.
 
 Floorplan
 ---------
@@ -390,7 +395,7 @@ ECO 2, stall status
 
 A sticky bit in the core domain is set by the OR of the 16 ``not_ready`` outputs, and a set wins over a clear. It reaches bit 0 of ``STALL`` through a two-flop ``fabric_clk`` synchronizer. Firmware clears it by writing 1 to that bit.
 
-The clear is carried as a request level, reset to 0, that the fabric side holds high until the core side's acknowledge returns through a second synchronizer. The core domain clears the sticky bit only on the rising edge of the synchronized request. A toggle would not do, because a fabric reset alone would return the toggle to 0 and the core side would take that change as a clear that no write asked for. A status read just after a clear may still show 1 for a few fabric cycles.
+The clear is carried as a request level, reset to 0, that the fabric side holds high until the core side's acknowledge returns through a second synchronizer. The core domain clears the sticky bit only on the rising edge of the synchronized request. A toggle would not do, because a fabric reset alone would return the toggle to 0 and the core side would take that change as a clear that no write asked for. How long a read after a clear may still show 1 is given in the integration notes (ECO 2, stall status).
 
 Test plan for the late changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
