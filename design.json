@@ -54,9 +54,9 @@
       "+test=messages",
       "+test=collisions",
       "+test=link_errors",
-      "+test=ahb",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=ahb +power_up=14 +power_up_fabric=4 +verilator+rand+reset+1",
+      "+test=core_reset +power_up=14 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=fabric_reset +power_up=39 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=workload",

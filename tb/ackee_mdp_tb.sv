@@ -6,6 +6,7 @@ module ackee_mdp_tb;
   localparam int  THREADS = 8;
   localparam real SKEW = 0.1;
   localparam real FABRIC_HALF = 1.25;
+  localparam real FABRIC_START = 0.2;       // first fabric_clk rise
   localparam real SNAPSHOT_AGE = 35.0;      // 14 fabric cycles
   localparam int  HISTORY = 96;
 
@@ -323,7 +324,6 @@ module ackee_mdp_tb;
   int          status_count;
   int          count_status_checked;
   int          count_status_fresh;     // reads that a too recent snapshot would fail
-  real         last_fabric_reset_time;
 
   // CORE_STATUS 0 WORDS THAT A CASE MUST SHOW
   int          watch_count;            // words watched while a case runs, else 0
@@ -349,7 +349,7 @@ module ackee_mdp_tb;
 
   initial begin
     fabric_clk = 1'b0;
-    #0.2;
+    #(FABRIC_START);
     forever begin
       fabric_clk = 1'b1;
       #(FABRIC_HALF);
@@ -505,7 +505,6 @@ module ackee_mdp_tb;
     status_count = 0;
     count_status_checked = 0;
     count_status_fresh = 0;
-    last_fabric_reset_time = 0.0;
     watch_count = 0;
   endfunction
 
@@ -1099,7 +1098,6 @@ module ackee_mdp_tb;
       dp_error = 0;
       err_stage = 0;
       fabric_checks_on = 1;
-      last_fabric_reset_time = $realtime;
       if (applied_from_queue)
         ahb_done++;
       return;
@@ -1435,6 +1433,30 @@ module ackee_mdp_tb;
     else
       $display("BENCH FAIL with %0d errors", total);
     $finish(0);
+  endtask
+
+  // POWER-UP STATUS
+  // Both resets are held from time 0, core_rst_n for core_hold fabric cycles and fabric_rst_n for fabric_hold,
+  // and CORE_STATUS 0 to 7 are read back to back, twice, from the first fabric cycle after fabric_rst_n rises.
+  // The core reset is released within one core cycle of the end of its hold. The runs start the flops from
+  // random values (+verilator+rand+reset+2) or all ones (+verilator+rand+reset+1), so that a read of a copy
+  // that no reset has cleared fails.
+  task automatic power_up_status(int core_hold, int fabric_hold);
+    real release_ns;
+    fabric_reset_request = 0;
+    for (int i = 1; i < fabric_hold; i++)
+      ahb_push(fabric_reset_op());
+    for (int i = 0; i < 2 * CORES; i++)
+      ahb_push(ahb_transfer(0, ADDR_STATUS + 8'(4 * (i % CORES)), 32'h0));
+    release_ns = FABRIC_START + SKEW + (core_hold - 1) * 2.0 * FABRIC_HALF;
+
+    @(cycle_start);
+    while ($realtime + SKEW + core_period < release_ns)
+      cycle();
+    core_reset_request = 0;
+    ahb_wait();
+    if (count_status_checked != 2 * CORES)
+      fail($sformatf("%0d of %0d CORE_STATUS reads after power-up judged", count_status_checked, 2 * CORES));
   endtask
 
   // TESTS
@@ -2683,6 +2705,40 @@ module ackee_mdp_tb;
     ahb_background = 0;
     ahb_wait();
     check_settled_status(8'hff);
+
+    // status reads from the first cycle after a fabric reset alone
+    stale_status_case(10);
+    stale_status_case(6);
+    stale_status_case(2);
+    idle(40);
+    check_settled_status(8'hff);
+  endtask
+
+  // Stale status after a fabric reset. With no link traffic, threads 0 to 7 of core 0 wait in core cycles 0 to 7,
+  // so its waiting-thread field changes at eight consecutive edges. fabric_rst_n falls in cycle 8 for length
+  // fabric cycles, and CORE_STATUS 0 is read back to back from the first fabric cycle after release. A core
+  // reset first clears the waits of an earlier case.
+  task automatic stale_status_case(int length);
+    int checked;
+    core_reset_pulse(1, -1);
+    wait_credits(8'hff, 20);
+    settle_core0("stale status case");
+    for (int t = 0; t < THREADS; t++) begin
+      thread_wait(0, t);
+      cycle();
+    end
+
+    checked = count_status_checked;
+    for (int i = 0; i < length; i++)
+      ahb_push(fabric_reset_op());
+    for (int i = 0; i < 24; i++)
+      ahb_push(ahb_transfer(0, ADDR_STATUS, 32'h0));
+    ahb_wait();
+    if (count_status_checked != checked + 24)
+      fail($sformatf("%0d of 24 CORE_STATUS reads judged after a fabric reset of %0d cycles",
+                     count_status_checked - checked, length));
+    ahb_write(ADDR_ENABLE, 32'hff);
+    idle(20);
   endtask
 
   // constrained-random traffic on every interface
@@ -2759,6 +2815,8 @@ module ackee_mdp_tb;
 
   // MAIN
   initial begin : main
+    int core_hold;
+    int fabric_hold;
     initialise();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
@@ -2768,6 +2826,11 @@ module ackee_mdp_tb;
     if (random_state == 32'h0)
       random_state = 32'h1;
     $display("test %s, seed %0d", test_name, seed);
+    if ($value$plusargs("power_up=%d", core_hold)) begin
+      fabric_hold = core_hold;
+      void'($value$plusargs("power_up_fabric=%d", fabric_hold));
+      power_up_status(core_hold, fabric_hold);
+    end
     @(cycle_start);
     if (test_name == "reads")
       test_reads();

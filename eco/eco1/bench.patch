@@ -154,15 +154,15 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 --- a/tb/ackee_mdp_tb.sv
 +++ b/tb/ackee_mdp_tb.sv
-@@ -8,6 +8,7 @@
-   localparam real FABRIC_HALF = 1.25;
+@@ -9,6 +9,7 @@
+   localparam real FABRIC_START = 0.2;       // first fabric_clk rise
    localparam real SNAPSHOT_AGE = 35.0;      // 14 fabric cycles
    localparam int  HISTORY = 96;
 +  localparam int  STAGE_SLOTS = 16;
  
    localparam int MODE_IDLE = 0;
    localparam int MODE_RANDOM = 1;
-@@ -229,6 +230,16 @@
+@@ -230,6 +231,16 @@
    bit           wb_data_due     [CORES];
    logic [31:0]  wb_data_value   [CORES];
  
@@ -179,7 +179,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    // VALUES AT THE PINS IN THIS CYCLE
    bit           applied_rst_n;
    bit   [15:0]  applied_rd_valid;
-@@ -444,6 +455,8 @@
+@@ -445,6 +456,8 @@
        wait_thread[n] = 3'd0;
        wb_data_due[n] = 0;
        wb_data_value[n] = 32'h0;
@@ -188,7 +188,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        disp_credits[n] = 0;
        probe_mode[n] = 0;
        probe_thread[n] = 0;
-@@ -575,6 +588,10 @@
+@@ -576,6 +589,10 @@
    // CORE DOMAIN DRIVER
    task automatic drive_core_inputs();
      int slot;
@@ -199,7 +199,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      slot = cycle_count % 8;
      core_rst_n = !core_reset_request;
      applied_rst_n = !core_reset_request;
-@@ -588,18 +605,43 @@
+@@ -589,18 +606,43 @@
          history_rd_addr[slot][n][r] = rd_addr[n][r];
        end
  
@@ -251,7 +251,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        applied_wait_thread[3 * n +: 3] = wait_thread[n];
      end
  
-@@ -624,8 +666,8 @@
+@@ -625,8 +667,8 @@
                fail($sformatf("core%0d_rd%0d_data %h, expected %h", n, r, rd_data[n][r], model.result_data(n, r)));
            end
          end
@@ -262,7 +262,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        end
        expected_credit = model.credit_vector();
        if (msg_credit !== expected_credit)
-@@ -852,6 +894,9 @@
+@@ -853,6 +895,9 @@
        for (int r = 0; r < 2; r++)
          if (!req_rd_valid[n][r] && chance(read_rate))
            read(n, r, random_read_address());
@@ -272,7 +272,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        if (!req_wb_valid[n] && chance(writeback_rate))
          writeback(n, random_writeback_address(), random32());
        if (!req_wait_valid[n] && chance(wait_rate))
-@@ -1426,6 +1471,12 @@
+@@ -1427,6 +1472,12 @@
                 model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                 model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                 model.count_reset_beat, model.count_reset_pairs);
@@ -285,7 +285,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      if (count_status_checked != 0)
        $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
                 count_status_checked, count_status_fresh);
-@@ -2757,6 +2808,189 @@
+@@ -2816,6 +2867,189 @@
      check_settled_status(8'hff);
    endtask
  
@@ -474,8 +474,8 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +
    // MAIN
    initial begin : main
-     initialise();
-@@ -2787,6 +3021,8 @@
+     int core_hold;
+@@ -2853,6 +3087,8 @@
        test_random();
      else if (test_name == "workload")
        test_workload();

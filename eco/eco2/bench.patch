@@ -52,7 +52,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
      for (int n = 0; n < CORES; n++) begin
        for (int a = 0; a < 256; a++) begin
          regs[n][a] = 32'h0;
-@@ -560,6 +590,57 @@
+@@ -560,6 +590,56 @@
      end
    endtask
  
@@ -82,17 +82,18 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 +
 +  // STALL STATUS AT A FABRIC_CLK EDGE
 +  // clear_write is a write of 1 to STALL[0] whose data phase ends at this edge. It waits while a request is
-+  // raised or its acknowledge has not been seen low.
++  // raised or its acknowledge has not been seen low. The stall synchronizer runs through a fabric reset, which
++  // restarts the clear handshake alone.
 +  function automatic void stall_fabric_edge(bit rst_n, bit clear_write);
 +    bit pending_next;
 +    bit request_next;
++    stall_fabric = stall_meta;
++    stall_meta = stall;
 +    if (!rst_n) begin
 +      clear_request = 0;
 +      clear_pending = 0;
 +      clear_ack_meta = 1;
 +      clear_ack_fabric = 1;
-+      stall_meta = 0;
-+      stall_fabric = 0;
 +      return;
 +    end
 +    if (clear_write && (clear_request || clear_ack_fabric))
@@ -103,8 +104,6 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 +    clear_request = request_next;
 +    clear_ack_fabric = clear_ack_meta;
 +    clear_ack_meta = clear_ack;
-+    stall_fabric = stall_meta;
-+    stall_meta = stall;
 +  endfunction
 +
    // ONE CORE_CLK EDGE
@@ -113,7 +112,7 @@ diff -ruN a/model/mdp_reference.sv b/model/mdp_reference.sv
 diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 --- a/tb/ackee_mdp_tb.sv
 +++ b/tb/ackee_mdp_tb.sv
-@@ -367,6 +367,10 @@
+@@ -368,6 +368,10 @@
      enable_history[0] <= ahb_enable_model;
    end
  
@@ -124,7 +123,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
    initial begin
      #200000.0;
      $display("BENCH FAIL watchdog expired in test %s", test_name);
-@@ -1061,6 +1065,8 @@
+@@ -1062,6 +1066,8 @@
      end
      if (dp_addr == ADDR_ENABLE)
        expected = {24'h0, ahb_enable_model};
@@ -133,7 +132,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      else if (dp_addr == ADDR_PARAMS)
        expected = 32'(depth);
      else
-@@ -1083,8 +1089,10 @@
+@@ -1084,8 +1090,10 @@
    task automatic fabric_edge();
      bit taken;
      bit phase_ended;
@@ -144,7 +143,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
        if (dp_active) begin
          ahb_done++;
          if (dp_error)
-@@ -1107,14 +1115,17 @@
+@@ -1108,14 +1116,17 @@
  
      // data phase ends
      phase_ended = 0;
@@ -162,7 +161,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
  
      // address phase
      taken = applied_op.sel && applied_hready && applied_op.trans[1];
-@@ -1426,6 +1437,9 @@
+@@ -1427,6 +1438,9 @@
                 model.count_reset_read_through, model.count_reset_read_full, model.count_reset_read_zeroed,
                 model.count_reset_write, model.count_reset_writeback, model.count_reset_wait,
                 model.count_reset_beat, model.count_reset_pairs);
@@ -172,7 +171,7 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
      if (count_status_checked != 0)
        $display("CORE_STATUS reads: checked %0d, changed within the last fabric period %0d",
                 count_status_checked, count_status_fresh);
-@@ -2757,6 +2771,144 @@
+@@ -2816,6 +2830,172 @@
      check_settled_status(8'hff);
    endtask
  
@@ -201,6 +200,30 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +    ahb_push(fabric_reset_op());
 +    ahb_push(fabric_reset_op());
 +    ahb_wait();
++  endtask
++
++  // Thread t of core 0 waits, and a read of one of its argument registers two cycles later is not ready and
++  // sets STALL[0]. fabric_rst_n is then low for length fabric cycles, and STALL is read back to back from the
++  // first fabric cycle after release. The model keeps the bit through the reset, so every read must return 1.
++  task automatic stall_through_fabric_reset(int t, int length);
++    clear_stall();
++    expect_stall(0, $sformatf("before the wait of thread %0d", t));
++    thread_wait(0, t);
++    cycle();
++    cycle();
++    read_expect(0, t % 2, address(t, 10 + t), 1, 32'h0);
++    cycle();
++    idle(30);
++    expect_stall(1, $sformatf("after a read of a waiting thread %0d", t));
++
++    for (int i = 0; i < length; i++)
++      ahb_push(fabric_reset_op());
++    for (int i = 0; i < 12; i++)
++      ahb_push(ahb_transfer(0, ADDR_STALL, 32'h0));
++    ahb_wait();
++    if (model.stall_fabric !== 1'b1)
++      fail($sformatf("model STALL %b after a fabric reset of %0d cycles", model.stall_fabric, length));
++    ahb_write(ADDR_ENABLE, 32'hff);
 +  endtask
 +
 +  // stall status: a set by each read port, a clear against a stall, fabric resets after clears
@@ -299,6 +322,10 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +      ahb_write(ADDR_ENABLE, 32'hff);
 +    end
 +
++    // STALL read from the first cycle after a fabric reset alone, 2 to 4 cycles long
++    for (int length = 2; length <= 4; length++)
++      stall_through_fabric_reset(length + 1, length);
++
 +    // random traffic with the status polled and STALL written among other transfers
 +    ahb_background = 2;
 +    ahb_enable_toggles = 1;
@@ -316,8 +343,8 @@ diff -ruN a/tb/ackee_mdp_tb.sv b/tb/ackee_mdp_tb.sv
 +
    // MAIN
    initial begin : main
-     initialise();
-@@ -2787,6 +2939,8 @@
+     int core_hold;
+@@ -2853,6 +3033,8 @@
        test_random();
      else if (test_name == "workload")
        test_workload();
