@@ -86,7 +86,7 @@ reason = "no register of this revision has writable bits above bit 7"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack", "u_ingress.status_rst_n_q"]
+from = ["u_ahb.enable", "u_ahb.status_request", "u_ingress.status_ack", "u_ingress.status_rst_n"]
 reason = "core enables, the status request and acknowledge, and the registered core reset for the fabric side of the status handshake are levels, each through its own two-flop synchronizer"
 
 [[crossing]]

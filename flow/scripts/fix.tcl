@@ -81,7 +81,13 @@ if {$repair_hold} {
   }
   puts "fix: hold repair added $hold_buffers cells"
 }
+# New cells keep a free site on each side. Abutting a locked cell, a hold
+# buffer can take the access to its neighbour's pins (flow-16's first round:
+# DRT-1231 on a flop's SE pin, then 70 violations that three more router
+# attempts left in the same places).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
