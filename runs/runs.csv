@@ -55,3 +55,5 @@ flow-15,eco1,81.6,0,4.9,0,42,6867,46769,4e0d817
 flow-15,eco2,80.0,0,11.4,0,0,6836,46554,4e0d817
 release-05,fix,81.9,0,11.5,0,0,6826,46469,4e0d817
 release-05,eco2,80.0,0,11.4,0,0,6836,46554,4e0d817
+flow-16,fix1,65.5,0,10.4,0,0,6804,46257,4606cf8
+flow-16,fix,,,,,4,,,4606cf8

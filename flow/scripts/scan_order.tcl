@@ -299,6 +299,16 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
     lappend ordered $moved
   }
 
+  # The chain keeps its last flop, whose QN net can reach scan_out through a
+  # buffer that also drives logic. Moving that buffer's input to another flop
+  # changed the function (flow-16: wire10638 on u_slice_1.u_read_0.full_p2,
+  # six registers and ahb_hrdata[4] in sign-off's equivalence check).
+  set old_last [lindex $flops end]
+  if {[lindex $ordered end] ne $old_last} {
+    set i [lsearch -exact $ordered $old_last]
+    set ordered [concat [lreplace $ordered $i $i] [list $old_last]]
+  }
+
   set old_names [lsort [lmap inst $flops { $inst getName }]]
   set new_names [lsort [lmap inst $ordered { $inst getName }]]
   if {$old_names ne $new_names} {
@@ -307,6 +317,25 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
   lappend new_orders $ordered
   lappend rows [list $chain [llength $flops] [dict size $leaves] \
     {*}[scan_order_figures $flops $head $tail] {*}[scan_order_figures $ordered $head $tail]]
+}
+
+# Every pin but the chains' SI pins and the link buffers' pins must keep its
+# net through the restitch.
+set scan_pins [dict create]
+foreach chain_entry $scan_chains {
+  lassign $chain_entry flops entry exit inversions link_repeaters
+  foreach inst $flops { dict set scan_pins "[$inst getName]/SI" 1 }
+  foreach inst $link_repeaters {
+    foreach iterm [$inst getITerms] { dict set scan_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1 }
+  }
+}
+set pin_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $scan_pins $pin] || [$iterm getNet] eq "NULL"} continue
+    dict set pin_nets $pin [[$iterm getNet] getName]
+  }
 }
 
 # RESTITCH
@@ -364,6 +393,18 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
     utl::error FLW 928 "scan chain $chain changed its inversion parity"
   }
 }
+
+set moved_pins 0
+dict for {pin name} $pin_nets {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]}]
+  if {$net eq "NULL" || [$net getName] ne $name} {
+    puts "scan-order: $pin left [string map {\\ {}} $name]"
+    incr moved_pins
+  }
+}
+if {$moved_pins} { utl::error FLW 929 "scan order moved $moved_pins pins that are not scan inputs" }
 
 # REPORT
 set totals {0 0 0 0 0 0}

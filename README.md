@@ -4,9 +4,15 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ![Routed block, release 1.2 base (flow-15): macros dark, flops green, clock cells red](runs/routed.png)
 
+## Release 1.3, in progress
+
+**Status: the current RTL is not laid out to sign-off, so no revision of it is signed off.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is now reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after power-up `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. The same release makes three flow checks as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers on flow-16's base).
+
+flow-16 (`runs/flow-16-status-resets.rst`) laid out the new base with the design and flow files of commit 4606cf8 in the main checkout. The route stage ended clean (0 router violations), and the fix stage's first round routed 386 hold buffers clean once new cells kept a free site on each side. The second round's 34 buffers left 4 router violations through four attempts, so `make fix` stops there and the late changes were not laid out. Sign-off of the first round's database (`fix1.odb`, not a released database) failed its equivalence check and gate-level simulation: the clock tree stage's scan reorder had moved a buffer that drives both logic and the way to `scan_out` onto another flop, which changed six registers and `ahb_hrdata[4]`. `scan_order.tcl` now keeps each chain's last flop and fails when any pin other than a scan input changes its net (seen to fail on flow-16's tree), but no layout has been made with it, and a new one must start at the clock tree stage. The views in `views/` and the figures in `runs/signoff.csv` are still those of release 1.2, whose RTL predates the mend, and the delivered SDC with the corrected crossing comments has not been rebuilt.
+
 ## Release 1.2
 
-**Status: the base and ECO 2 are signed off (SIGNOFF PASS, and `signoff run --release` passes on both); ECO 1 is open on its hold goal and on its routing; the one-piece fresh-clone run has not been made.** Release 1.2 takes power and area out of the clock distribution and the hold repair, and adds two goals to the locked limits: at most 136.5 mW on the workload and at most 7,000 um2 of cell area in every revision. All three revisions meet both (135.46 to 135.63 mW, 6,825.9 to 6,866.8 um2). flow-15 built the three revisions stage by stage in the main checkout with the design, flow and late-change files of commit 4e0d817, and signed them off with `SIGNOFF_FLAGS=--record` beside the locked files; the views of its databases are committed at 87bb350. ECO 1 misses the hold goal (+4.9 ps at FF against 10 ps), which is listed in `signoff/pending` (sign-off then reads the goal as open; its release run cannot pass), and its database ended its route with 42 router violations that sign-off did not report. Since commit 4395e6c the layout scripts fail on such a route, so at the current commit `make eco1` stops at ECO 1's route, while the base and ECO 2 build as in flow-15. No tag `v1.2` is set, because release 1.2 is not signed off in full.
+**Status at release 1.2 (RTL and flow of commit 4e0d817, before the status mend): the base and ECO 2 were signed off (SIGNOFF PASS, and `signoff run --release` passed on both); ECO 1 was open on its hold goal and on its routing; the one-piece fresh-clone run was not made.** Release 1.2 takes power and area out of the clock distribution and the hold repair, and adds two goals to the locked limits: at most 136.5 mW on the workload and at most 7,000 um2 of cell area in every revision. All three revisions meet both (135.46 to 135.63 mW, 6,825.9 to 6,866.8 um2). flow-15 built the three revisions stage by stage in the main checkout with the design, flow and late-change files of commit 4e0d817, and signed them off with `SIGNOFF_FLAGS=--record` beside the locked files; the views of its databases are committed at 87bb350. ECO 1 misses the hold goal (+4.9 ps at FF against 10 ps), which is listed in `signoff/pending` (sign-off then reads the goal as open; its release run cannot pass), and its database ended its route with 42 router violations that sign-off did not report. Since commit 4395e6c the layout scripts fail on such a route, so at the current commit `make eco1` stops at ECO 1's route, while the base and ECO 2 build as in flow-15. No tag `v1.2` is set, because release 1.2 is not signed off in full.
 
 Release 1.1 is tagged `v1.1` (commit 180654e, whose design, flow and view files are those of 06b41d8, the flow-14 run), and release 1.0 is commit 7d7d40d, tagged `v1.0`; both stay buildable from their tags.
 
@@ -67,9 +73,9 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, and what `.ci/run` calls: `make test`, the lock, design and bench groups of both late changes (`make eco1-ci`, `eco2-ci`), the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database. It takes about 20 minutes on 6 cores. It leaves the layout, the late changes' layouts and the full sign-off of every revision to `make signoff`. |
+| `make ci` | The test command, and what `.ci/run` calls: `make test`, the lock, design and bench groups of both late changes (`make eco1-ci`, `eco2-ci`), the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check (46% within 3 points) with its bad inputs, the offset list's and the router-report check's bad inputs, and `signoff run --early` on the placed database. It takes about 20 minutes on 6 cores. It leaves the layout, the late changes' layouts and the full sign-off of every revision to `make signoff`. |
 | `make test` | `signoff run signoff/ackee_mdp.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix1`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix1` reads sign-off's extraction of the final database, repairs any slew or capacitance miss at the library limits with a 5% margin and any hold under 12 ps to 12 ps, and routes the changed nets again; `fix` does the same once more on `fix1`'s result, for what that route took. A round with nothing to repair takes its input over unchanged. |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix1`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix1` reads sign-off's extraction of the final database, repairs any slew or capacitance miss at the library limits with a 5% margin and any hold under 12 ps to 12 ps, and routes the changed nets again; `fix` does the same once more on `fix1`'s result, for what that route took. A round with nothing to repair takes its input over unchanged. The route stage fails when the router's final report holds any violation, and a fix round when `eco_route` still has violations after four attempts. |
 | `make eco1`, `eco2` | The late changes laid out by script on the base database (`build/flow/fix.odb`) into `build/ecoN/`. `eco1-placed` stops before routing. |
 | `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout, and ECO 1's beside ECO 2's. flow-14 ran it for release 1.1 in 2 hours 7 minutes on a quiet 15-core machine. In flow-15 (stage by stage) the base took about 1 hour 20 minutes on 8 threads (router passes of 25, 13 and 12 minutes), ECO 2's layout about 20 minutes on 6 and ECO 1's about 45 minutes (a detailed route stopped by DRT-1231 after 19 minutes, then a retry of 19), each sign-off 10 to 20 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
 | `make xcheck`, `scan-shift`, `check-targets` | The project's own checks: four-state reset simulation, scan shift through every chain, and the targets that the sign-off command does not measure. |
@@ -77,6 +83,8 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make trace-nets TRACE_REVISION=eco1` (`eco2`, `fix1`, `fix`) | The nets whose wires changed between a database and the one edited from it, against the nets that `eco_route` routed. |
 | `make flow-hold-STAGE` | The endpoints under 30 ps of hold at FF on a stage's database, by class (`HOLD_SPEF` for an extraction). |
 | `make rc-correlation`, `area-breakdown` | The flow's parasitics against the sign-off extraction, and the added cell area by class. |
+| `make check-offsets`, `offsets-commit` | The comparison of the committed offset list (`signoff/ackee_mdp.offsets.toml`) with the one that the clock tree step wrote, and the copy of the built list into `signoff/`. `check-offsets-case` must see the comparison fail on a list with a register left out. |
+| `make route-drc-cases` | The router-report check on a report with violations, a missing report and an empty one. |
 | `make clock-report`, `power-groups` | The clock tree per level with insertion delays at SS and FF, the port registers and listed offsets against the mean, and the input-port hold terms (`CLOCK_DB`, `CLOCK_SPEF`); the workload's power by group from a sign-off run (`POWER_RUN`). |
 | `make model` | The two Murphi protocol models (outside CI, about 3 minutes). |
 | `make flow-picture-STAGE`, `flow-congestion-STAGE` | The layout picture and the global-route congestion map of a stage's database. |
@@ -100,6 +108,9 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 | `runs/` | The run table, a record of each run that decided something, the recorded sign-off figures, the layout picture and the congestion map |
 
 ## Open items
+
+- **Layout of the current RTL** (release 1.3). flow-16 stopped in the base's second fix round with 4 router violations after four attempts (`net10297` against VSS on M3 near the top edge at x 126.7 um, and an M2 short at 131.1, 65.8 um), and its clock tree stage had broken the netlist through the scan reorder (fixed in the script, not yet laid out). The base, ECO 1 and ECO 2 of the current RTL have no layout, views or sign-off. Sign-off of flow-16's first fix round also read a clock-pin slew of 62.1 ps at TT on five pins of the `u_slice_3.u_staging.g_entry[0]` gated branch, against 60 ps, which no stage repairs.
+- **Delivered SDC.** The constraint comments now describe the crossings as built, and the SDC views in `views/` are rebuilt from them only with the next released layout.
 
 - **ECO 1's hold goal** (`signoff/pending`). ECO 1 has +4.9 ps of hold at FF against the 10 ps goal, at `u_slice_1.u_bank_1.u_macro` `raddr_in[5]`: the change took a load off `u_slice_1.u_read_1.addr_p2[6]`'s QN net, which made that path 11.5 ps faster, and its new flops on an advanced port leaf took `u_slice_6.u_read_0.addr_p1[5]` from +14.4 to +9.0 ps. The hold step judges neither kind of pin (it reads the base's extraction, in which that net keeps its old wire and the leaf has no wire to the new sinks), and its cap of 300 cells is spent: 269 on the function and 31 on the pins it judges. Two attempts were signed off or estimated (no floor: +1.7 ps estimated on four rewired D pins; a 12 ps floor: +4.9 ps at sign-off); a third, an allowance for the new sinks' leaf wire, would put 226 pins under the floor against those 31 cells and was not run.
 - **ECO 1's routing.** ECO 1's database of flow-15 ended its route with 42 router violations (14 shorts, 13 of them on M2; 18 spacing and end-of-line; 10 recheck markers) and no error, and sign-off passed it: its routing check reads the database's connectivity and its DRC deck runs on sampled windows. `eco_route` now fails on a non-empty router report after routing the named nets again; on ECO 1 three more attempts left the same 42, so `make eco1`, and ECO 1's part of `make signoff`, fail at its layout. The committed views of ECO 1 and its figures in `runs/signoff.csv` are of the flow-15 database with those violations.
