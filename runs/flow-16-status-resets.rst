@@ -115,3 +115,7 @@ Not run
   not rebuilt.
 - A new layout must start again at the clock tree stage, since
   ``scan_order.tcl`` is one of its inputs.
+- CI: ``.ci/run`` on a clean clone of commit 1f5ae62 with an empty HOME and
+  only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set ended with exit 0 (the
+  new bad-input cases failed the checks as expected: the offset list with a
+  register left out, the router reports, the spare-buffer placement at 51.5%).
