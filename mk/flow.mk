@@ -58,8 +58,8 @@ $(eval $(call flow_stamp,cts,$(FLOW_STAMPS)/place.hash \
   $(addprefix $(FLOW_SCRIPT_DIR)/,setup.tcl cts.tcl post_cts.tcl clock_balance.tcl scan_order.tcl),$(FLOW_STAMPS)/place.hash))
 $(eval $(call flow_stamp,route,$(FLOW_STAMPS)/cts.hash $(FLOW_SCRIPT_DIR)/route.tcl,$(FLOW_STAMPS)/cts.hash))
 $(eval $(call flow_stamp,final,$(FLOW_STAMPS)/route.hash $(FLOW_SCRIPT_DIR)/final.tcl,$(FLOW_STAMPS)/route.hash))
-$(eval $(call flow_stamp,fix1,$(FLOW_STAMPS)/final.hash $(addprefix $(FLOW_SCRIPT_DIR)/,fix.tcl eco_route.tcl),$(FLOW_STAMPS)/final.hash))
-$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/fix1.hash $(addprefix $(FLOW_SCRIPT_DIR)/,fix.tcl eco_route.tcl),$(FLOW_STAMPS)/fix1.hash))
+$(eval $(call flow_stamp,fix1,$(FLOW_STAMPS)/final.hash $(addprefix $(FLOW_SCRIPT_DIR)/,fix.tcl eco_route.tcl clock_slew.tcl),$(FLOW_STAMPS)/final.hash))
+$(eval $(call flow_stamp,fix,$(FLOW_STAMPS)/fix1.hash $(addprefix $(FLOW_SCRIPT_DIR)/,fix.tcl eco_route.tcl clock_slew.tcl),$(FLOW_STAMPS)/fix1.hash))
 
 # STAGES
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.hash
@@ -120,7 +120,11 @@ FLOW_FIX2_SIGNOFF := $(FLOW_PROJECT)/build/signoff/fix2-input
 $(FLOW_BUILD)/fix1.odb: $(FLOW_STAMPS)/fix1.hash $(FLOW_BUILD)/final.odb
 	rm -rf $(FLOW_FIX_RESULTS)
 	cd $(FLOW_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=final -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX_SIGNOFF)
+	ACKEE_CLOCK_SLEW_DB=$(FLOW_BUILD)/final.odb ACKEE_CLOCK_SLEW_SPEF=$(FLOW_FIX_SIGNOFF)/parasitics/TT.spef \
+	ACKEE_CLOCK_SLEW_LIST=$(FLOW_BUILD)/fix1_clock_swaps.txt \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/clock_slew.tcl RUN_LOG_NAME_STEM=7_clock_slew
 	ACKEE_FIX_RESULTS=$(FLOW_FIX_RESULTS) ACKEE_FIX_SPEF=$(FLOW_FIX_SIGNOFF)/parasitics \
+	ACKEE_FIX_CLOCK_LIST=$(FLOW_BUILD)/fix1_clock_swaps.txt \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix
 	if [ -f $(FLOW_FIX_RESULTS)/unchanged ]; then \
 	  cp $(FLOW_BUILD)/final.odb $@ && cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/fix1.gds; \
@@ -140,7 +144,11 @@ $(FLOW_BUILD)/fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_BUILD)/fix1.odb
 	else \
 	  cd $(FLOW_PROJECT) && signoff run signoff/ackee_mdp.toml -D stage=fix1 -j $(FLOW_CORES) --only parasitics --out $(FLOW_FIX2_SIGNOFF) && \
 	  cp $(FLOW_FIX_RESULTS)/6_1_fill.sdc $(FLOW_FIX_RESULTS)/6_final.sdc && \
+	  ACKEE_CLOCK_SLEW_DB=$(FLOW_BUILD)/fix1.odb ACKEE_CLOCK_SLEW_SPEF=$(FLOW_FIX2_SIGNOFF)/parasitics/TT.spef \
+	  ACKEE_CLOCK_SLEW_LIST=$(FLOW_BUILD)/fix_clock_swaps.txt \
+	    $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/clock_slew.tcl RUN_LOG_NAME_STEM=7_clock_slew2 && \
 	  ACKEE_FIX_RESULTS=$(FLOW_FIX2_RESULTS) ACKEE_FIX_SPEF=$(FLOW_FIX2_SIGNOFF)/parasitics \
+	  ACKEE_FIX_CLOCK_LIST=$(FLOW_BUILD)/fix_clock_swaps.txt \
 	    $(ORFS) FLOW_VARIANT=fix run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/fix.tcl RUN_LOG_NAME_STEM=7_fix2 && \
 	  if [ -f $(FLOW_FIX2_RESULTS)/unchanged ]; then \
 	    cp $(FLOW_BUILD)/fix1.odb $@ && cp $(FLOW_BUILD)/fix1.gds $(FLOW_BUILD)/fix.gds; \

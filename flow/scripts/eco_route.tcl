@@ -7,7 +7,9 @@
 #
 # Should the router still stop on a pin without access point (DRT-1231), with
 # the database unchanged, the net on that pin is routed again with the changed
-# ones, and the router is run once more.
+# ones, and the router is run once more. Violations left at the end send the
+# nets near them round again, and violations that do not fall send the whole
+# die round again from its guides (see LEFT VIOLATIONS).
 
 # KEPT WIRES OVER NEW CELLS
 # A kept M1 or M2 wire that crosses a new cell blocks the cell's pins, and the
@@ -112,6 +114,8 @@ proc eco_route {nets drc_report {cells {}} {attempts 4}} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
+  # Violations that the last attempt with a report left; -1 before the first.
+  set previous -1
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     # The router's error names the pin only in the log, so the log is kept.
     set start [clock seconds]
@@ -136,8 +140,33 @@ proc eco_route {nets drc_report {cells {}} {attempts 4}} {
         return $attempt
       }
       set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $report]]
-      puts "eco_route: attempt $attempt ended after [expr {([clock seconds] - $start) / 60}] minutes with $left violations on [llength $names] nets, which are routed again"
       file copy -force $drc_report [file rootname $drc_report]_attempt$attempt.rpt
+
+      # WHOLE DIE AGAIN
+      # On flow-16's second fix round the same 4 violations stayed through
+      # three attempts that routed the named nets and every net within 3 um of
+      # a marker again. Once an attempt leaves no fewer violations than the one
+      # before, every signal net loses its wires and the next attempt routes
+      # the die again from the kept guides, with the clock tree's rules on.
+      if {$previous >= 0 && $left >= $previous && $attempt < $attempts} {
+        puts "eco_route: attempt $attempt ended after [expr {([clock seconds] - $start) / 60}] minutes with $left violations, no fewer than the $previous before; every signal net is routed again"
+        foreach {net rule} $rules { $net setNonDefaultRule $rule }
+        set rules {}
+        set whole 0
+        foreach net [$block getNets] {
+          if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr whole
+          }
+        }
+        puts "eco_route: $whole nets lost their wires"
+        set previous $left
+        continue
+      }
+      set previous $left
+      puts "eco_route: attempt $attempt ended after [expr {([clock seconds] - $start) / 60}] minutes with $left violations on [llength $names] nets, which are routed again"
       set again {}
       foreach name $names {
         set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]

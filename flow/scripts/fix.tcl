@@ -51,7 +51,20 @@ report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -forma
 file mkdir $::env(ACKEE_FIX_RESULTS)
 set repair_slew [expr {$slew < $trigger || $capacitance < $trigger}]
 set repair_hold [expr {$hold_before < $hold_trigger}]
-if {!$repair_slew && !$repair_hold} {
+# Clock drivers that clock_slew.tcl found with a register clock pin near
+# sign-off's typical-corner limit, each with its next drive strength.
+set clock_swaps {}
+if {[info exists ::env(ACKEE_FIX_CLOCK_LIST)]} {
+  set handle [open $::env(ACKEE_FIX_CLOCK_LIST)]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2} { error "fix: unparsed line in $::env(ACKEE_FIX_CLOCK_LIST): $line" }
+    lappend clock_swaps {*}$line
+  }
+  close $handle
+}
+puts "fix: [expr {[llength $clock_swaps] / 2}] clock drivers to swap for slew at typical"
+if {!$repair_slew && !$repair_hold && ![llength $clock_swaps]} {
   close [open $::env(ACKEE_FIX_RESULTS)/unchanged w]
   exit
 }
@@ -70,6 +83,17 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# A swapped clock driver may move to a free place; the clock gates are
+# dont-use for the repairs, so they are swapped here by name.
+foreach {name master} $clock_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "fix: no instance $name to swap" }
+  set new [[ord::get_db] findMaster $master]
+  if {$new eq "NULL"} { error "fix: no master $master for $name" }
+  puts "fix: clock driver $name [[$inst getMaster] getName] -> $master"
+  $inst swapMaster $new
+  $inst setPlacementStatus PLACED
+}
 if {$repair_slew} {
   repair_design -slew_margin $margin -cap_margin $margin -verbose
 }
