@@ -79,6 +79,22 @@ proc eco_clock_port {net} {
   return $port
 }
 
+# A leaf below one of the tree's port buffers, which clock the input-port
+# registers early
+proc eco_port_leaf {net} {
+  set current $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[string match clock_port_* [$current getName]]} { return 1 }
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set current [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc eco_centre {inst} {
   lassign [$inst getLocation] x y
   set master [$inst getMaster]
@@ -146,6 +162,7 @@ set new_flops {}
 set new_gates {}
 array set domain {}
 set touched [dict create]
+set unloaded [dict create]
 
 proc eco_flop {register} {
   global synthesized new_flops domain change
@@ -194,9 +211,12 @@ proc eco_touch {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
 }
 
-# Moves a pin to another net
+# Moves a pin to another net. The net that it leaves is kept as unloaded.
 proc eco_rewire {iterm net} {
-  eco_touch [$iterm getNet]
+  global unloaded
+  set old [$iterm getNet]
+  if {$old ne "NULL"} { dict set unloaded [$old getName] $old }
+  eco_touch $old
   $iterm disconnect
   $iterm connect $net
   eco_touch $net
@@ -453,6 +473,25 @@ proc eco_hold_buffers {links cap {group {}} {loaded_leaves 0}} {
       puts "$change: clock leaf [$leaf getName] loaded by the change, $sinks existing registers judged"
     }
   }
+  # Pins behind unloaded nets
+  # A net that loses a load gets faster, and so does every path through it
+  # (ECO 1 on flow-15: a load taken off u_slice_1.u_read_1.addr_p2[6]'s QN net
+  # made its path to a register-file address pin 11.5 ps faster, to +4.9 ps at
+  # FF). The existing endpoints up to three gates behind such a net are judged
+  # with the loaded leaves' pins.
+  global unloaded
+  set behind 0
+  dict for {name net} $unloaded {
+    if {[[ord::get_db_block] findNet $name] eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [eco_endpoints_behind $net 3] {
+      if {[info exists is_new([$iterm getInst])] || $iterm in $candidates} continue
+      lappend candidates $iterm
+      lappend leaf_pins $iterm
+      incr behind
+    }
+  }
+  puts "$change: [dict size $unloaded] nets lost a load, $behind existing endpoint pins behind them judged"
+
   lassign [eco_change_count] added moved
   set count [expr {$added + $moved}]
   set buffers {}
@@ -526,7 +565,12 @@ proc eco_hold_buffers {links cap {group {}} {loaded_leaves 0}} {
           set old_touched [dict exists $touched [$old getName]]
           eco_rewire $iterm $net
           set front [eco_gate [lindex $hold_masters 0] $name [list A $old Y $net]]
-          $front setLocation {*}[$inst getLocation]
+          if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] ok x y
+            $front setLocation $x $y
+          } else {
+            $front setLocation {*}[$inst getLocation]
+          }
           $front setPlacementStatus PLACED
           set is_new($front) 1
           lappend buffers $front
@@ -585,6 +629,43 @@ proc eco_hold_buffers {links cap {group {}} {loaded_leaves 0}} {
   puts [format "%s: after buffering %d of %d pins under the %s ps hold margin, worst %.1f ps" \
     $change $under [llength $candidates] $margin $worst]
   return $buffers
+}
+
+# Data pins of registers and macros up to depth gates behind a net. Clock
+# pins and the scan enable are left out.
+proc eco_endpoints_behind {net depth} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set level 0} {$level <= $depth && [llength $nets]} {incr level} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          if {[$iterm getSigType] ne "CLOCK" && ![string match -nocase *clk* $pin]} { lappend found $iterm }
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {$pin in {D SI}} { lappend found $iterm }
+          continue
+        }
+        if {$level == $depth} continue
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set name [[$output getNet] getName]
+          if {[dict exists $seen $name]} continue
+          dict set seen $name 1
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
 }
 
 # A step of eco_hold_buffers taken back: a master changed back, or a cell

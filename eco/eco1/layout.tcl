@@ -544,7 +544,20 @@ for {set core 0} {$core < 8} {incr core} {
       eco_core_gate $core NAND[llength $and_terms]x1 read${port}_unequal [concat $pins [list Y $unequal]]
       lappend terms $unequal
     }
-    if {[llength $terms] > 5} { utl::error FLW 967 "core $core read port $port: [llength $terms] terms in the held compare" }
+    # Terms beyond the widest OR gate are merged four at a time. flow-17's
+    # base left core 6's read port 0 with one product in its compares, so its
+    # held compare had seven terms.
+    set merged 0
+    while {[llength $terms] > 5} {
+      set merge [lrange $terms end-3 end]
+      set terms [lrange $terms 0 end-4]
+      set net [eco_core_net $core read${port}_differ_any_$merged]
+      set pins {}
+      foreach term $merge letter {A B C D} { lappend pins $letter $term }
+      eco_core_gate $core OR4x1 read${port}_differ_any_$merged [concat $pins [list Y $net]]
+      lappend terms $net
+      incr merged
+    }
     set held_n [eco_core_net $core read${port}_held_n]
     set held [eco_core_net $core read${port}_held]
     set pins {}
@@ -651,7 +664,9 @@ eco_place $new_cells
 
 # CLOCK LEAVES
 # A new flop joins the leaf of the nearest flop of its own unit on an
-# ungated branch of its clock.
+# ungated branch of its clock. The port buffers' leaves are left out: they
+# clock the input-port registers early, and on flow-15 three new sinks on one
+# of them took an existing register there from +14.4 to +9.0 ps of hold.
 foreach inst $new_flops {
   set name [eco_register_name [$inst getName]]
   set unit_prefix [join [lrange [split $name .] 0 1] .].
@@ -659,6 +674,7 @@ foreach inst $new_flops {
   foreach {register flop} [array get registers] {
     if {[string first $unit_prefix $register] != 0 || [info exists is_new($flop)]} continue
     if {[eco_clock_port [[$flop findITerm CLK] getNet]] ne $domain($inst)} continue
+    if {[eco_port_leaf [[$flop findITerm CLK] getNet]]} continue
     set distance [eco_distance $inst $flop]
     if {$best eq "" || $distance < $best_distance} {
       set best $flop
