@@ -19,7 +19,7 @@ start = "build/flow/fix.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_stall.stall$_SDFF_PN0_", "u_stall.clear_ack$_DFF_P_", "u_stall_clear_request_sync.meta_q$_DFF_P_",
   "u_stall_clear_request_sync.sync_out$_DFF_P_", "u_ahb.clear_pending_q$_SDFF_PN0_", "u_ahb.stall_clear_request$_SDFF_PN0_",
-  "u_stall_sync.meta_q$_SDFF_PN0_", "u_stall_sync.sync_out$_SDFF_PN0_", "u_stall_clear_ack_sync.meta_q$_SDFF_PN1_",
+  "u_stall_sync.meta_q$_DFF_P_", "u_stall_sync.sync_out$_DFF_P_", "u_stall_clear_ack_sync.meta_q$_SDFF_PN1_",
   "u_stall_clear_ack_sync.sync_out$_SDFF_PN1_"]
 reason = "the stall status is a script on the routed base database, which keeps its macros, pins, clock tree and placement. The ten flops of the change are new sinks on existing clock leaves, so the clock tree check lists them."
 
