@@ -233,6 +233,8 @@ The trunk keeps four stages of about 45 um. Its clock nets are routed on M4 to M
 
 Leaf clusters are sized from the slew limit at the clock pins, which sign-off sets at 60 ps at TT. The tree builder caps a leaf's load at a fraction of the cap limit of its largest buffer (369 fF for BUFx8 and BUFx12f), a hundredth by default. That is 3.7 fF, about 7 clock pins of 0.49 fF with their wire, which is what release 1.1 had (mean leaf fanout 7.2, largest 14). At a tenth the cap allows 37 fF, so the limits that bind are the ones we set directly: 30 sinks (15 fF of pins and about 25 um of wire) and 30 um across, about a fifth of a slot. A BUFx8 leaf so loaded has about 36 ps of slew at SS and less at TT, and the tree needs about 600 cells in place of about 1,550.
 
+Routing adds to some leaves what the placement estimate does not see. On flow-16's routed base one leaf of ``u_slice_3``'s staging entry 0, behind its clock gate, reached 62 ps at TT on five pins, where the tree step's estimate had every register pin under 52 ps. The fix stage therefore times the routed database at TT alone, with sign-off's typical extraction, and swaps the driver of every clock net with a register pin over 57 ps (95% of the limit) to its next drive strength before it repairs hold.
+
 Input-port registers are scheduled early. The input budgets count from the registers' mean clock arrival, with a minimum delay of 0, so hold at an input register sees its own late latency against the reference's early latency. With 5% derate on each side that is about a tenth of the latency, about 26 ps at FF, before uncertainty and the flop's hold time, and release 1.1 made it up with 2,899 hold buffers on the inputs. The clock tree step therefore picks the registers that a data input reaches with under 35 ps of hold at FF on ideal clocks and puts them on a port buffer in their region. Their tree is balanced to the latest group less a tenth of its latency at SS, about 45 ps, and since every branch scales alike between corners the advance stays about a tenth of the latency at FF. A register is left on the tap if one of its own functional paths has under 45 ps of hold at FF, which is the advance at FF (about 27 ps), the 10 ps goal and about 8 ps of skew within a tap. Scan links are not counted there, because the chains are ordered by clock leaf after the tree. The registers whose outputs reach a macro's write data within a few gates stay on the taps for this reason. The advanced registers stand about 36 ps before the mean at SS, inside the 53 ps window, and are listed to sign-off as offsets with this reason. Output-port registers are not moved, because output hold took no buffers in release 1.1.
 
 Measured after the tree on release 1.2's base (``make clock-report`` on flow-15's routed database with sign-off's extraction; flow-15 record):
@@ -358,7 +360,10 @@ The block is signed off with 20 ps of setup slack and 10 ps of hold slack in eve
      - The goal and 2 ps for the new cells' wires, on sign-off's own parasitics. Repair stops at its margin, so about a thousand endpoints sit just above 10 ps at global route, and routing moves them by 0.5 to 1 ps on average and by up to 8 ps at input ports. On flow-12's database 201 endpoints were under 10 ps and 1,379 under 12 ps (1,191 scan links, 151 input ports, 34 macro pins). A margin of 15 ps would have repaired about 6,000. The round's own router pass also moves endpoints that it does not touch: on release 1.2's first base the first round buffered 629 endpoints, and its route took a scan link that had been above 12 ps to +9.0 ps at FF, with seven endpoints under 12 ps after it. A second round therefore reads sign-off's extraction of the first round's result and repairs with the same trigger and margin, which touches only those few endpoints and needs a short router pass.
    * - Hold of a late change's new registers and scan links
      - 12 ps first, then 22 ps, worst pin first within the change's cap of 300 cells
-     - The goal and 11.5 ps, the error of the placement estimate on a new scan link in release 1.0 (at least 15 ps there, +3.5 ps at sign-off). The check reads sign-off's extraction of the base, and new nets are timed without wire. A pin is timed again after each step, for hold at FF and for setup at SS, and a step that leaves setup under 25 ps is taken back. A gate of the change that drives the pin alone is first made slower, which costs no cell. Then a BUFx2 goes in, and if the pin is still short it is swapped for an HB2, HB3 or HB4 delay cell (about 23, 31 and 40 ps at FF against 15 ps), with at most three cells a pin. Every short pin of either row, worst first whatever its kind, is first raised to 12 ps, the base's own margin on the routed database, and only then to 22 ps, with the change's own pins before the loaded leaves' pins, so that a cap which runs out at the margin leaves no pin under the goal. On release 1.2's first base ECO 1's cap ran out at the margin on its own pins and left four rewired D pins on loaded leaves (``u_slice_*.u_read_*.full_p2``) between -0.4 and +7.7 ps.
+     - The goal and 11.5 ps, the error of the placement estimate on a new scan link in release 1.0 (at least 15 ps there, +3.5 ps at sign-off). The check reads sign-off's extraction of the base, and new nets are timed without wire. A pin is timed again after each step, for hold at FF and for setup at SS, and a step that leaves setup under 25 ps is taken back. A gate of the change that drives the pin alone is first made slower, which costs no cell. Then a BUFx2 goes in, and if the pin is still short it is swapped for an HB2, HB3 or HB4 delay cell (about 23, 31 and 40 ps at FF against 15 ps), with at most three cells a pin. Every short pin of either row, worst first whatever its kind, is first raised to 12 ps, the base's own margin on the routed database, and only then to 22 ps, with the change's own pins before the loaded leaves' pins, so that a cap which runs out at the margin leaves no pin under the goal. On release 1.2's first base ECO 1's cap ran out at the margin on its own pins and left four rewired D pins on loaded leaves (``u_slice_*.u_read_*.full_p2``) between -0.4 and +7.7 ps. A net that loses a load to the change gets faster, and so does every path through it, so the register and macro data pins up to three gates behind such a net are judged with the loaded leaves' pins. On flow-15 a load taken off ``u_slice_1.u_read_1.addr_p2[6]``'s QN net (9.0 to 5.8 fF) made its path to a register-file address pin 11.5 ps faster, to +4.9 ps at FF, unseen by the step.
+   * - Hold of a late change on its routed database (both changes)
+     - 12 ps at FF, by flavour swaps only, a swap kept only where setup at SS through and into the cell keeps 25 ps
+     - The step above judges new nets without wire and the leaves that new flops join without their new wire. On flow-17 ECO 1's ``u_slice_5.u_arbiter.wb_hold`` D pin, raised to 12 ps on that estimate, had +7.8 ps at sign-off, and ECO 2's ``u_stall_clear_ack_sync.meta_q`` D pin, at the end of 18 ps of new leaf wire, had +6.4 ps. ECO 1's cap is spent by then, and a new cell on a routed database costs a router pass, so each cell on a short path, from the endpoint back to the launching register, is moved to the next slower flavour (SLVT to LVT to RVT), which keeps its layout. The paths are timed on sign-off's extraction of the routed change, and only the GDS is written again.
    * - Hold of the existing registers on a clock leaf that a change's new flops join (both changes)
      - 22 ps, a step kept only where setup at SS keeps 25 ps
      - A new sink lengthens and loads its leaf, so the clock reaches the leaf's old sinks later. On flow-13 ECO 2's two new ``u_ahb`` flops took ``u_ahb.word_q[0]``'s leaf to 12 sinks, its clock pin's wire delay to 7.4 ps and its slew to 25 ps, and that register's hold from ``ahb_haddr[2]`` to +9.3 ps at FF. The pin's setup at SS is timed again with the cell in, so the cell's own delay is measured. The guard is the goal of 20 ps and 5 ps for the cell's two new nets, which are timed without wire. On the 1.1 base a BUFx2 cost 22 to 34 ps of setup at SS and an HB2 up to 52 ps. The change's own pins are served before these.
@@ -373,7 +378,7 @@ The static IR limit of 3% per rail is shared with the cluster's grid above the b
 Late changes
 ------------
 
-Two functional changes arrive after netlist freeze and both revisions ship. Each is a script on the routed base database, with at most 300 cells added or moved and the macros, pins, clock tree and existing placement frozen. New flops join existing clock leaves and scan chains.
+Two functional changes arrive after netlist freeze and both revisions ship. Each is a script on the routed base database, with at most 300 cells added or moved and the macros, pins, clock tree and existing placement frozen. New flops join existing clock leaves and scan chains. ECO 1's flops stay off the leaves below the port buffers, which clock the input-port registers early.
 
 ECO 1, writeback hold
 ~~~~~~~~~~~~~~~~~~~~~

@@ -147,6 +147,10 @@ endef
 
 $(eval $(call eco_crossings_case,eco2,ack_unsynchronized,synchroniser/u_stall.clear_ack))
 
+# The settings of this file that a layout reads go into its stamp, in place
+# of the file, so that a change to a recipe alone builds nothing again.
+ECO_LAYOUT_SETTINGS = guard $(ECO_HOLD_SETUP_GUARD) floor $(ECO_HOLD_FLOOR)
+
 # BASE EXTRACTION
 # The changes judge the hold of their new paths on sign-off's extraction of the
 # base, which reads the base from build/flow/fix.odb.
@@ -178,21 +182,40 @@ $(ECO2_BUILD)/synth.v: $(ECO2_BUILD)/src.done $(ECO2_BUILD)/lib.done eco/synthes
 
 $(ECO2_BUILD)/layout.hash: FORCE $(ECO2_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch flow/config.mk mk/eco.mk \
+	@cd $(ECO_PROJECT) && { sha256sum $(ECO2_BASE) eco/eco2/layout.tcl eco/eco2/rtl.patch eco/eco2/bench.patch flow/config.mk \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/rc.tcl \
-	  flow/scripts/eco_route.tcl flow/constraints/func.sdc > $@.new
+	  flow/scripts/eco_route.tcl flow/constraints/func.sdc; echo "$(ECO_LAYOUT_SETTINGS) threads $(ECO2_CORES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 layout inputs changed"; fi
 
-$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
-	rm -rf $(ECO2_BUILD)/orfs $@ $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
+$(ECO2_BUILD)/routed.odb: $(ECO2_BUILD)/layout.hash $(ECO2_BUILD)/synth.v
+	rm -rf $(ECO2_BUILD)/orfs $@ $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
 	$(call eco_base_extraction,$(ECO2_BASE),eco2,$(ECO2_CORES))
 	cd $(ECO_PROJECT) && ACKEE_ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ACKEE_ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco2-base/parasitics ECO2_BASE=$(ECO2_BASE) ECO2_SYNTH=$(ECO2_BUILD)/synth.v ECO2_PLACED=$(ECO2_BUILD)/placed.odb \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco2/layout.tcl RUN_LOG_NAME_STEM=eco2_layout
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	$(ECO2_ORFS) do-6_report do-gds
-	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_BUILD)/final.gds
-	cp $(ECO2_RESULTS)/6_final.v $(ECO2_BUILD)/final.v
 	cp $(ECO2_RESULTS)/6_final.odb $@
+
+# As for ECO 1 below: on flow-17 the change's new flop u_stall_clear_ack_sync.meta_q
+# ended 18 ps of leaf wire from its clock buffer, which its hold step, timed
+# without that wire, did not see (+6.4 ps at FF from fabric_rst_n).
+ECO2_SWAP_RESULTS := $(ECO2_BUILD)/orfs/results/asap7/ackee_mdp/eco2s
+
+$(ECO2_BUILD)/swap.hash: FORCE $(ECO2_BUILD)/layout.hash
+	@cd $(ECO_PROJECT) && sha256sum $(ECO2_BUILD)/layout.hash flow/scripts/hold_swap.tcl > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco2 hold swap inputs changed"; fi
+
+$(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/swap.hash $(ECO2_BUILD)/routed.odb
+	rm -rf $(ECO2_SWAP_RESULTS) $@ $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/final.v
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_eco2.toml -D database=routed -j $(ECO2_CORES) --only parasitics \
+	  --out build/signoff/eco2-routed > /dev/null || { echo "eco2: the extraction of the routed change failed"; exit 1; }
+	cd $(ECO_PROJECT) && ACKEE_SWAP_SPEF=$(ECO_BUILD)/signoff/eco2-routed/parasitics ACKEE_SWAP_RESULTS=$(ECO2_SWAP_RESULTS) \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/flow/scripts/hold_swap.tcl RUN_LOG_NAME_STEM=eco2_hold_swap
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_SWAP_RESULTS)/6_1_fill.sdc
+	$(ECO2_ORFS) FLOW_VARIANT=eco2s do-6_report do-gds
+	cp $(ECO2_SWAP_RESULTS)/6_final.gds $(ECO2_BUILD)/final.gds
+	cp $(ECO2_SWAP_RESULTS)/6_final.v $(ECO2_BUILD)/final.v
+	cp $(ECO2_SWAP_RESULTS)/6_final.odb $@
 
 .PHONY: eco2
 eco2: $(ECO2_BUILD)/final.odb
@@ -215,21 +238,43 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/src.done $(ECO1_BUILD)/lib.done eco/synthes
 
 $(ECO1_BUILD)/layout.hash: FORCE $(ECO1_BASE)
 	@mkdir -p $(@D)
-	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch flow/config.mk mk/eco.mk \
+	@cd $(ECO_PROJECT) && { sha256sum $(ECO1_BASE) eco/eco1/layout.tcl eco/eco1/rtl.patch eco/eco1/bench.patch flow/config.mk \
 	  eco/eco_lib.tcl eco/synthesis.tcl flow/scripts/setup.tcl flow/scripts/rc.tcl flow/scripts/route.tcl flow/scripts/eco_route.tcl \
-	  flow/constraints/func.sdc > $@.new
+	  flow/constraints/func.sdc; echo "$(ECO_LAYOUT_SETTINGS) threads $(ECO1_CORES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco1 layout inputs changed"; fi
 
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
-	rm -rf $(ECO1_BUILD)/orfs $@ $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
+$(ECO1_BUILD)/routed.odb: $(ECO1_BUILD)/layout.hash $(ECO1_BUILD)/synth.v
+	rm -rf $(ECO1_BUILD)/orfs $@ $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
 	$(call eco_base_extraction,$(ECO1_BASE),eco1,$(ECO1_CORES))
 	cd $(ECO_PROJECT) && ACKEE_ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ACKEE_ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_BASE_SPEF=$(ECO_BUILD)/signoff/eco1-base/parasitics ECO1_BASE=$(ECO1_BASE) ECO1_SYNTH=$(ECO1_BUILD)/synth.v ECO1_PLACED=$(ECO1_BUILD)/placed.odb \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ECO1_ORFS) do-6_report do-gds
-	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_BUILD)/final.gds
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
 	cp $(ECO1_RESULTS)/6_final.odb $@
+
+# HOLD BY FLAVOUR SWAP
+# ECO 1's cap of 300 added cells is spent before its route, so the short hold
+# paths that the route leaves are mended by swapping cells on them to a
+# slower flavour (flow/scripts/hold_swap.tcl), timed on sign-off's extraction
+# of the routed change. A swap keeps the layout, so only the GDS is written
+# again.
+ECO1_SWAP_RESULTS := $(ECO1_BUILD)/orfs/results/asap7/ackee_mdp/eco1s
+
+$(ECO1_BUILD)/swap.hash: FORCE $(ECO1_BUILD)/layout.hash
+	@cd $(ECO_PROJECT) && sha256sum $(ECO1_BUILD)/layout.hash flow/scripts/hold_swap.tcl > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: eco1 hold swap inputs changed"; fi
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/swap.hash $(ECO1_BUILD)/routed.odb
+	rm -rf $(ECO1_SWAP_RESULTS) $@ $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
+	cd $(ECO_PROJECT) && signoff run signoff/ackee_mdp_eco1.toml -D database=routed -j $(ECO1_CORES) --only parasitics \
+	  --out build/signoff/eco1-routed > /dev/null || { echo "eco1: the extraction of the routed change failed"; exit 1; }
+	cd $(ECO_PROJECT) && ACKEE_SWAP_SPEF=$(ECO_BUILD)/signoff/eco1-routed/parasitics ACKEE_SWAP_RESULTS=$(ECO1_SWAP_RESULTS) \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(ECO_PROJECT)/flow/scripts/hold_swap.tcl RUN_LOG_NAME_STEM=eco1_hold_swap
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_SWAP_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) FLOW_VARIANT=eco1s do-6_report do-gds
+	cp $(ECO1_SWAP_RESULTS)/6_final.gds $(ECO1_BUILD)/final.gds
+	cp $(ECO1_SWAP_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
+	cp $(ECO1_SWAP_RESULTS)/6_final.odb $@
 
 .PHONY: eco1
 eco1: $(ECO1_BUILD)/final.odb
