@@ -56,21 +56,23 @@ proc pin_slack {pin delay corner} {
   return [get_property $path slack]
 }
 
-# Worst setup at SS through the cell, and into it when it is a register
+# Worst setup at SS through the cell, and into it when it is a register.
+# Each search frees the paths of the one before, so every slack is read at
+# once.
 proc setup_through {inst} {
   set cell [get_cells [$inst getName]]
-  set worst ""
-  set paths [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] -path_delay max -corner slow]
+  set slacks {}
+  foreach path [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] -path_delay max -corner slow] {
+    lappend slacks [get_property $path slack]
+  }
   foreach pin {D SI} {
-    if {[$inst findITerm $pin] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-      lappend paths {*}[find_timing_paths -to [get_pins -of_objects $cell -filter "name == $pin"] -path_delay max -corner slow]
+    if {[$inst findITerm $pin] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    foreach path [find_timing_paths -to [get_pins -of_objects $cell -filter "name == $pin"] -path_delay max -corner slow] {
+      lappend slacks [get_property $path slack]
     }
   }
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
+  if {![llength $slacks]} { return "" }
+  return [tcl::mathfunc::min {*}$slacks]
 }
 
 set block [ord::get_db_block]
