@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-The committed views of all three revisions come from release 1.2's databases (flow-15, built stage by stage in the main checkout; no fresh-clone run has rebuilt them yet). They are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
+The committed views of all three revisions come from release 1.3's databases (flow-17, built stage by stage in the main checkout; no fresh-clone run has rebuilt them yet). They are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
 
 Views
 -----
@@ -123,7 +123,7 @@ Constraints
 
 The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the port budgets count from the mean clock arrival at the block's registers, and its ``at_mean_arrival`` procedure finds the register clock pin nearest that mean once the tree is built. The delivered SDC files need no such file. ``make views`` loads the slow, typical and fast corners together on the routed database with its SPEF, reads the block's SDC, and writes it again with that choice as a plain ``-reference_pin``, with the clocks propagated and with the flow's own branches resolved as at sign-off (``scan_en`` held low in the functional mode and high in the shift mode). The header of each file names the two reference pins and how far each lies from the mean arrival.
 
-.. list-table:: Reference pins of the base views (release 1.2, flow-15's database)
+.. list-table:: Reference pins of the base views (release 1.3, flow-17's database)
    :header-rows: 1
 
    * - Mode
@@ -132,12 +132,12 @@ The block's own SDC files source the sign-off tool's ``sdc.tcl``, because the po
      - From the mean, worst corner
    * - func
      - ``core_clk``
-     - ``u_slice_5.u_staging.g_entry[1].words_q[116]$_DFF_P_/CLK``
-     - 0.0 ps
+     - ``u_slice_5.u_staging.g_entry[1].words_q[65]$_DFF_P_/CLK``
+     - 0.1 ps
    * - func, shift
      - ``fabric_clk``
-     - ``u_ahb.status_q[16]$_DFFE_PP_/CLK``
-     - 0.4 ps
+     - ``u_ahb.status_q[106]$_SDFFE_PN0P_/CLK``
+     - 0.2 ps
    * - shift
      - ``core_clk``
      - ``u_slice_7.u_full_empty.full_q[2]$_SDFF_PN1_/CLK``
@@ -155,7 +155,7 @@ The views of flow-13's databases pass all 30 lines of ``make check-views`` in ea
 Port timing
 -----------
 
-The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on release 1.2's database (flow-15); release 1.1's figures (flow-13) differ by up to 30 ps, because the core clock's insertion delay fell from 338-457 to 318-414 ps at the slow corner. Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
+The table gives the port timing as the cluster sees it in the Liberty models, from ``make views-timing REVISION=base`` on release 1.3's database (flow-17); release 1.2's figures (flow-15) differ by up to 54 ps (``scan_out[15]``). Every figure is counted from the clock edge at the block's clock pin, so it includes the block's clock tree. A negative setup time means that the data may arrive after the edge at the pin, because the tree delays the capturing registers. Setup and hold are the worst of the group's ports, and clock-to-output gives the group's range at 5 fF.
 
 .. list-table:: Port timing of the base revision in ps (slow / typical / fast)
    :header-rows: 1
@@ -167,59 +167,59 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - Hold
    * - Read requests (``rd*_valid``, ``rd*_addr``)
      - ``core_clk``
-     - -198 / -171 / -151
-     - 294 / 230 / 193
+     - -196 / -166 / -144
+     - 289 / 226 / 189
    * - Read results (``rd*_data``, ``rd*_not_ready``)
      - ``core_clk``
-     - 482-555 / 359-407 / 287-324
+     - 467-541 / 345-397 / 275-315
      -
    * - Writebacks and waits
      - ``core_clk``
-     - -174 / -148 / -131
-     - 314 / 239 / 196
+     - -142 / -123 / -110
+     - 304 / 230 / 190
    * - Message beats (``msg_valid``, ``msg_header``, ``msg_words``)
      - ``core_clk``
-     - -194 / -169 / -150
-     - 289 / 228 / 194
+     - -197 / -163 / -143
+     - 287 / 226 / 192
    * - Credits (``msg_credit``)
      - ``core_clk``
-     - 496-528 / 371-392 / 299-313
+     - 500-617 / 374-444 / 300-345
      -
    * - ``core_rst_n``
      - ``core_clk``
-     - 52 / 61 / 72
-     - 270 / 211 / 179
+     - 90 / 88 / 91
+     - 272 / 214 / 179
    * - AHB inputs
      - ``fabric_clk``
-     - 56 / 26 / 11
-     - 48 / 49 / 49
+     - 46 / 16 / 3
+     - 48 / 50 / 50
    * - AHB outputs
      - ``fabric_clk``
-     - 241-743 / 180-556 / 144-448
+     - 255-810 / 190-576 / 153-470
      -
    * - ``fabric_rst_n``
      - ``fabric_clk``
-     - 97 / 56 / 35
-     - 31 / 33 / 37
+     - 72 / 36 / 19
+     - 42 / 46 / 49
    * - ``scan_en``
      - both
-     - 4378 / 3118 / 2575
-     - 283 / 212 / 173
+     - 4356 / 3157 / 2623
+     - 279 / 209 / 171
    * - ``scan_in[0:14]``
      - ``core_clk``
-     - -141 / -102 / -82
-     - 320 / 238 / 197
+     - -181 / -134 / -105
+     - 308 / 228 / 186
    * - ``scan_out[0:14]``
      - ``core_clk``
-     - 493-790 / 365-582 / 293-464
+     - 530-781 / 391-572 / 312-452
      -
    * - ``scan_in[15]``
      - ``fabric_clk``
-     - -8 / -19 / -24
-     - 42 / 45 / 45
+     - -11 / -22 / -29
+     - 41 / 47 / 50
    * - ``scan_out[15]``
      - ``fabric_clk``
-     - 416-417 / 304-307 / 239-243
+     - 362-364 / 270-272 / 217-220
      -
 
 .. list-table:: Clock insertion delay of the base revision in ps (min-max)
@@ -230,13 +230,13 @@ The table gives the port timing as the cluster sees it in the Liberty models, fr
      - typical
      - fast
    * - ``core_clk``
-     - 318-414 (estimate)
-     - 242-322
-     - 199-270 (estimate)
+     - 314-412 (estimate)
+     - 239-314
+     - 197-261 (estimate)
    * - ``fabric_clk``
-     - 100-121
-     - 78-95
-     - 65-81
+     - 103-128
+     - 82-107
+     - 69-95
 
 No port arc passes through a register-file macro: the only port with a path to a macro pin is ``core_clk``, and no output is driven from one. The macros' clock pins are sinks of the ``core_clk`` tree and load it with the typical view's pin capacitance at every corner, so the slow and fast ``core_clk`` insertion delays are estimates. Every other figure above rests on the cell libraries of its own corner.
 
@@ -353,6 +353,6 @@ Open points
 -----------
 
 * The models carry no OCV derate (see above).
-* Hold at the fast corner is +11.5 ps inside the base and +11.4 ps inside ECO 2 (release 1.2, flow-15), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. That room is 1.4 to 1.5 ps: a cluster that times the block flat may find hold misses inside it. ECO 1 misses the goal itself (+4.9 ps at a macro read-address pin) and its layout has router violations; it is not signed off in release 1.2 (README, Open items).
-* The ``core_rst_n`` port budget of 400 ps is met with +74.5 ps at SS in the base. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the west end by about 200 ps at SS, which the budget covers.
+* Hold at the fast corner is +12.0 ps inside the base, +11.5 ps inside ECO 1 and +10.9 ps inside ECO 2 (release 1.3, flow-17), over the goal of 10 ps that leaves room for flat timing, which has been seen to read hold inside a block 4 to 6 ps worse than the block alone. That room is 0.9 to 2.0 ps: a cluster that times the block flat may find hold misses inside it.
+* The ``core_rst_n`` port budget of 400 ps is met with +60.2 ps at SS in the base (flow-17), the base's worst setup path. The reset is distributed by a buffer trunk along the row (specification, Reset distribution), so its arrival at the far slot lags the west end by about 200 ps at SS, which the budget covers.
 * The ECO 1 hold contract waits on the core team's approval.

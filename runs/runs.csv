@@ -57,3 +57,9 @@ release-05,fix,81.9,0,11.5,0,0,6826,46469,4e0d817
 release-05,eco2,80.0,0,11.4,0,0,6836,46554,4e0d817
 flow-16,fix1,65.5,0,10.4,0,0,6804,46257,4606cf8
 flow-16,fix,,,,,4,,,4606cf8
+flow-17,route,,,,0,0,,,904fa8f
+flow-17,fix,60.2,0,12.0,0,0,6810,46324,904fa8f
+flow-17,eco1-routed,61.2,0,7.8,0,0,6851,46624,904fa8f
+flow-17,eco2-routed,59.6,0,6.4,0,0,6823,46449,904fa8f
+flow-17,eco2,59.6,0,10.9,0,0,6823,46449,904fa8f
+flow-17,eco1,61.2,0,11.5,0,0,6851,46624,904fa8f

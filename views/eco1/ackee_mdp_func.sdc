@@ -3,8 +3,8 @@
 # The port budgets count from these register clock pins, which the sign-off SDC procedure
 # chose on that database as nearest the mean clock arrival at the corners slow,
 # typical and fast:
-#   core_clk    u_slice_5.u_staging.g_entry[1].words_q[116]$_DFF_P_/CLK (within 0.0 ps)
-#   fabric_clk  u_ahb.status_q[16]$_DFFE_PP_/CLK (within 0.4 ps)
+#   core_clk    u_slice_5.u_staging.g_entry[1].words_q[141]$_DFF_P_/CLK (within 0.1 ps)
+#   fabric_clk  u_ahb.status_q[108]$_SDFFE_PN0P_/CLK (within 0.2 ps)
 
 # CLOCKS
 create_clock -name core_clk -period 1066.7 [get_ports core_clk]
@@ -35,8 +35,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Budgets count from the registers' mean clock arrival (a reference pin once
 # the tree is built).
-set core_clock_reference [get_pins {u_slice_5.u_staging.g_entry[1].words_q[116]$_DFF_P_/CLK}]
-set fabric_clock_reference [get_pins {u_ahb.status_q[16]$_DFFE_PP_/CLK}]
+set core_clock_reference [get_pins {u_slice_5.u_staging.g_entry[1].words_q[141]$_DFF_P_/CLK}]
+set fabric_clock_reference [get_pins {u_ahb.status_q[108]$_SDFFE_PN0P_/CLK}]
 
 # CORE_CLK: OPERAND READS
 set read_inputs [get_ports {core*_rd*_valid core*_rd*_addr*}]
@@ -100,11 +100,18 @@ set_output_delay -clock fabric_clk -reference_pin $fabric_clock_reference -max 1
 set_output_delay -clock fabric_clk -reference_pin $fabric_clock_reference -min 0 [get_ports {scan_out[15]}]
 
 # CLOCK CROSSINGS
-# core_clk and fabric_clk are asynchronous. Every crossing ends on a two-flop
-# synchronizer or a Gray-coded snapshot, and is bounded to one core period so
-# that a snapshot's bits arrive within one cycle of each other.
+# core_clk and fabric_clk are asynchronous. Single signals cross as levels,
+# each into a two-flop synchronizer. These are the enables and the status
+# request into the core domain, and the status acknowledge and the registered
+# core reset into the fabric domain. ECO 2 adds its stall bit and its clear
+# acknowledge into the fabric domain and its clear request into the core
+# domain. The status snapshot crosses as held data. The core domain loads its
+# hold registers when it sees a new request and keeps them until the next,
+# and the fabric domain copies them once the synchronized acknowledge answers
+# that request. Every crossing is bounded to one core period, so the bits of a
+# snapshot have settled well before they are copied.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# Same bound for the fabric to core direction (enables and the clear toggle).
+# Same bound for the fabric to core direction.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # A synchronizer samples at any phase, so a hold check across the crossing has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

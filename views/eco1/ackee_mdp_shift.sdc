@@ -3,8 +3,8 @@
 # The port budgets count from these register clock pins, which the sign-off SDC procedure
 # chose on that database as nearest the mean clock arrival at the corners slow,
 # typical and fast:
-#   core_clk    u_slice_3.u_full_empty.full_q[22]$_SDFF_PN1_/CLK (within 0.1 ps)
-#   fabric_clk  u_ahb.status_q[16]$_DFFE_PP_/CLK (within 0.4 ps)
+#   core_clk    u_slice_5.u_full_empty.full_q[27]$_SDFF_PN1_/CLK (within 0.2 ps)
+#   fabric_clk  u_ahb.status_q[108]$_SDFFE_PN0P_/CLK (within 0.2 ps)
 
 # CLOCKS
 # Both clock ports carry the 100 MHz tester shift clock.
@@ -32,8 +32,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-set core_clock_reference [get_pins {u_slice_3.u_full_empty.full_q[22]$_SDFF_PN1_/CLK}]
-set fabric_clock_reference [get_pins {u_ahb.status_q[16]$_DFFE_PP_/CLK}]
+set core_clock_reference [get_pins {u_slice_5.u_full_empty.full_q[27]$_SDFF_PN1_/CLK}]
+set fabric_clock_reference [get_pins {u_ahb.status_q[108]$_SDFFE_PN0P_/CLK}]
 
 # CORE_CLK PORTS
 # Every port of the core domain, scan chains 0 to 14 included, gets 40% of the
@@ -60,9 +60,10 @@ set_output_delay -clock fabric_clk -reference_pin $fabric_clock_reference -max 4
 set_output_delay -clock fabric_clk -reference_pin $fabric_clock_reference -min 0 $fabric_outputs
 
 # CLOCK CROSSINGS
-# The functional crossings stay in place while shifting. They end on
-# synchronizers or Gray-coded snapshots and keep the one core period bound of
-# the functional mode.
+# The functional crossings stay in place while shifting: levels into two-flop
+# synchronizers and the status snapshot as held data copied under its request
+# and acknowledge handshake (see the functional mode). They keep the one core
+# period bound of the functional mode.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Same bound for the fabric to core direction.
 set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
