@@ -165,8 +165,16 @@ whose swaps equal the first's.
 Not run
 -------
 
-- The one-piece ``make -j2 signoff`` from a fresh clone, and ``signoff run
-  --release`` on any revision.
+- The one-piece ``make -j2 signoff`` from a fresh clone.
+
+``signoff run signoff/ackee_mdp.toml --release`` on the base's database in
+the main checkout, after the last sign-offs: SIGNOFF PASS, 30 passed.
+
+CI: ``.ci/run`` on a clean clone of commit bd84923 with an empty HOME and
+only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set ended with exit 0; the
+bad-input cases failed their checks as expected (the offset list with a
+register left out, the router reports, the floorplan cases with the
+spare-buffer placement at 51.5%).
 - The whole-die route of ``eco_route``: no attempt in this run left a
   violation, so that branch has not run on this design.
 - ``make clock-report``, ``power-groups`` and ``area-breakdown`` on the new
