@@ -167,8 +167,9 @@ Not run
 
 - The one-piece ``make -j2 signoff`` from a fresh clone.
 
-``signoff run signoff/ackee_mdp.toml --release`` on the base's database in
-the main checkout, after the last sign-offs: SIGNOFF PASS, 30 passed.
+``signoff run --release`` on each revision's database in the main checkout,
+after the last sign-offs: base SIGNOFF PASS, 30 passed; ECO 1 and ECO 2
+SIGNOFF PASS, 31 passed each.
 
 CI: ``.ci/run`` on a clean clone of commit bd84923 with an empty HOME and
 only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set ended with exit 0; the

@@ -6,7 +6,7 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ## Release 1.3
 
-**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on the base; the one-piece fresh-clone run has not been made.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after power-up `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
+**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on each of them; the one-piece fresh-clone run has not been made.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after power-up `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
 
 flow-17 (`runs/flow-17-release.rst`) laid out all three revisions from synthesis in the main checkout and signed them off with `SIGNOFF_FLAGS=--record`. Every route ended clean: the base's route stage, both fix rounds and both late changes, each in its first attempt. The fix stage now times the routed base at TT alone and swaps the driver of any clock net with a register pin over 57 ps to its next drive strength, which took the worst clock-pin slew from 62.0 to 54.7 ps (sign-off's limit is 60 ps). The late changes' hold step judges the pins behind every net that lost a load, ECO 1's new flops stay off the port buffers' leaves, and both changes end with a flavour swap on their routed databases (`hold_swap.tcl`), which mends short hold paths with no new cell and no new wire. Their first sign-offs, before the swap, read +7.8 ps (ECO 1) and +6.4 ps (ECO 2) of hold at FF against the 10 ps goal.
 
@@ -106,7 +106,7 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 
 ## Open items
 
-- **The one-piece release run.** Release 1.3 was built and signed off stage by stage in the main checkout (flow-17), with two stamps renewed by hand where only a stamp's formula changed (flow-17 record). `make -j2 signoff` from a fresh clone with an empty build folder has not been run for it. `signoff run --release` passed on the base's database in the main checkout (30 checks, flow-17 record).
+- **The one-piece release run.** Release 1.3 was built and signed off stage by stage in the main checkout (flow-17), with two stamps renewed by hand where only a stamp's formula changed (flow-17 record). `make -j2 signoff` from a fresh clone with an empty build folder has not been run for it. `signoff run --release` passed on each revision's database in the main checkout (base 30 checks, ECO 1 and ECO 2 31 each; flow-17 record).
 - **Untried branch of `eco_route`.** In flow-17 every `eco_route` call routed clean in its first attempt, so the whole-die route that follows an attempt without progress has not run on this design.
 - **Clock targets missed** (figures of release 1.2, not measured again on flow-17 except the insertion delay). The register insertion delay at SS is 416.6 ps (flow-17 sign-off) against the specification's target of about 390 ps. In 1.2 the listed input-port registers stood 24.1 ps before the mean at SS and 12.5 ps at FF, where the specification derives about 36 and 27 ps, so 2,022 hold buffers remained on input ports, and the macro clock pins reached the macros 10.3 ps after the registers' mean at SS, with 504 hold buffers on macro input pins. The design review's rows 18 to 26 give what each of these leaves open.
 - **Port-register clock spread** is 37.7 ps at SS against the 53.3 ps window (47.3 ps in 1.2); the register that sets it on flow-17 was not read.
