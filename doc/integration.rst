@@ -303,7 +303,8 @@ Resets
 
 * Both resets are synchronous and active low. They are timed as inputs of their own clock and must come from a register of that clock.
 * ``core_rst_n`` is budgeted 400 ps after the clock edge at the block's reference pin, and ``fabric_rst_n`` 1250 ps.
-* ``fabric_rst_n`` must be held for at least two ``fabric_clk`` cycles. ECO 2's stall clear handshake needs this, so that a clear request that the reset cuts short has been answered in the core domain before the clear's acknowledge is sampled again. The status snapshots do not depend on the fabric reset.
+* ``fabric_rst_n`` must be held for at least two ``fabric_clk`` cycles. ECO 2's stall clear handshake needs this, so that a clear request that the reset cuts short has been answered in the core domain before the clear's acknowledge is sampled again.
+* At power-up, ``core_rst_n`` must be low for at least two ``fabric_clk`` cycles, and ``fabric_rst_n`` must stay low until at least the third ``fabric_clk`` edge after the first ``core_clk`` edge at which ``core_rst_n`` is low. The status copy holds its power-up contents until the core reset has passed its synchronizer and cleared it, and the rule places the first ``CORE_STATUS`` read after that. A shorter core reset can pass unseen in the fabric domain. Apart from this rule the status snapshots do not depend on the fabric reset.
 * The dispatcher clears every credit that it holds for the cluster whenever ``core_rst_n`` is asserted, because the block issues its initial credits again after a core reset.
 * The cores' threads are reset with ``core_rst_n``. A thread must not wait across a core reset, because the reset marks every argument register full.
 
@@ -332,6 +333,7 @@ ECO 2 gives firmware one bit, ``STALL[0]`` at address 0x04, which is 1 when a re
 * A write of 1 to bit 0 clears it, and a write of 0 has no effect. The clear acts in the core domain two to three core cycles (at most 1.3 ``fabric_clk`` cycles) after the end of its data phase, and a stall up to then is cleared with it. A stall in the same core cycle as the clear wins, so the bit stays set.
 * A clear written while an earlier clear's handshake is still under way is held until that handshake ends. It then acts up to 8.3 ``fabric_clk`` cycles after the end of its own data phase, and a stall in that time is cleared with it.
 * A read shows the clear if its address phase is sampled at the third ``fabric_clk`` edge after the end of the clear's data phase or later, or at the tenth edge or later for a held clear. An earlier read may still return 1, because the clear crosses to the core domain and the bit crosses back. Firmware must not take such a read as a new stall.
+* A clear written in the first ``fabric_clk`` cycle after a fabric reset acts one fabric cycle later, up to 2.3 ``fabric_clk`` cycles after the end of its data phase, and a read shows it from the fourth edge.
 * A core reset clears the bit. The bit's synchronizer is reset by neither reset, so a fabric reset alone leaves the bit as it was and a read in the first cycle after it returns the bit.
 
 Clocks

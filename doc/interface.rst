@@ -346,7 +346,7 @@ Status snapshots
 
 The status of all cores is sampled in the core domain at one core edge and carried to the fabric domain by a request and acknowledge handshake, one snapshot at a time and continuously. A ``CORE_STATUS`` read returns the latest complete snapshot, and every field of one snapshot is from the same core edge. That edge lies at least one fabric period and at most 14 fabric periods before the ``fabric_clk`` edge that samples the read's address phase, because the snapshot is copied only after its acknowledge has passed a two-flop synchronizer. The error bits are sticky and are cleared only by a core reset.
 
-The fabric side of the handshake is reset by the core reset, brought into the fabric domain through a two-flop synchronizer, and not by ``fabric_rst_n``. A fabric reset alone never stops the snapshots, so a read from the first fabric cycle after its release returns a snapshot within the bounds above. After power-up with both resets held, and from the third fabric edge after the first core reset edge, reads return zero, which is the reset state of every field. They return zero until the first snapshot taken after the release has been copied, which happens at most 11 fabric periods after the last reset edge. That snapshot is taken at least 14 core cycles after the last reset edge, so with the enable set it already shows the initial credits. A core reset of one or two core cycles can pass unseen in the fabric domain, and reads then go on returning snapshots within the bounds above. The slave stays zero-wait throughout.
+The fabric side of the handshake is reset by the core reset, brought into the fabric domain through a two-flop synchronizer, and not by ``fabric_rst_n``. A fabric reset alone never stops the snapshots, so a read from the first fabric cycle after its release returns a snapshot within the bounds above. After a power-up within the reset rules (see `Resets`_), reads return zero, which is the reset state of every field. They return zero until the first snapshot taken after the release has been copied, which happens at most 11 fabric periods after the last reset edge. That snapshot is taken at least 14 core cycles after the last reset edge, so with the enable set it already shows the initial credits. A core reset of one or two core cycles can pass unseen in the fabric domain, and reads then go on returning snapshots within the bounds above. The slave stays zero-wait throughout.
 
 Enables
 ~~~~~~~
@@ -356,7 +356,7 @@ Each enable bit reaches the core domain through a two-flop synchronizer. The fir
 Resets
 ------
 
-Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released.
+Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released. At power-up the resets must follow the integration notes' reset rules: ``core_rst_n`` low for at least two ``fabric_clk`` cycles, and ``fabric_rst_n`` low until at least the third ``fabric_clk`` edge after the first ``core_clk`` edge at which ``core_rst_n`` is low. The status copy is cleared only by the core reset through a synchronizer, and a ``CORE_STATUS`` read accepted earlier can return its power-up contents.
 
 Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read whose edge *R+1* is not a reset edge goes on through the pipe. At every reset edge the operand outputs are loaded with zero data and low not-ready, so its result appears in cycle *R+4* only if edge *R+4* is not a reset edge, and if edge *R+2* is a reset edge the read sees every full bit set. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A pair granted at the edge before a reset edge is still written. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
 

@@ -1440,7 +1440,8 @@ module ackee_mdp_tb;
   // and CORE_STATUS 0 to 7 are read back to back, twice, from the first fabric cycle after fabric_rst_n rises.
   // The core reset is released within one core cycle of the end of its hold. The runs start the flops from
   // random values (+verilator+rand+reset+2) or all ones (+verilator+rand+reset+1), so that a read of a copy
-  // that no reset has cleared fails.
+  // that no reset has cleared fails. The first fabric edge (0.2 ns) comes before the first core edge (1.001 ns),
+  // so the integration notes' power-up rule asks for a fabric_hold of at least 4 and a core_hold of at least 3.
   task automatic power_up_status(int core_hold, int fabric_hold);
     real release_ns;
     fabric_reset_request = 0;
