@@ -44,7 +44,7 @@ Every 1.3 figure comes from flow-17's sign-offs (`runs/flow-17-release.rst`), wh
 | Static IR drop | at most 2% (the block's share of 3%) | 1.01% (1.03%) | 1.00% (1.04%) | 1.01% (1.03%) |
 | Own checks: reset X-check, scan shift, targets | all pass | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 | 86/86, 16/16, 6/6 |
 
-Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW; the power figures include 114.8 mW of macro power from the same view. Sign-off's DRC deck ran on 56 of the die's 280 windows, and does not judge the markers in rules that stock blocks also break (see Open items). The worst setup path at SS is now the core reset from its port (an input budget of 400 ps) through the reset trunk's slot 1 branch into `u_slice_5.u_read_0.rd_data[28]`, at +60.2 ps (release 1.2: +81.9 ps on another path); why it lost 22 ps was not looked into.
+Paths through the register-file macro are estimates, because the macro has a typical timing view only. The drop is computed at the workload's macro power from that view, 7.2 mW a macro, where the plan assumed 3 mW; the power figures include 114.8 mW of macro power from the same view. Sign-off's DRC deck ran on 56 of the die's 280 windows, and does not judge the markers in rules that stock blocks also break (see Open items). The worst setup path at SS is now the core reset from its port (an input budget of 400 ps) through the reset trunk's slot 1 branch into `u_slice_5.u_read_0.rd_data[28]`, at +60.2 ps (release 1.2: +81.9 ps on another path). The reset takes 483 ps from the port to the D pin, and the capturing register's leaf is clocked 76 ps ahead of the budget's reference pin, with no reconvergence credit for their shared 357 ps of tree because the launch is a port; the same path in 1.2 was not compared (flow-17 measure record). The static drop's worst point, on both rails, is beside the west edge of `u_slice_5.u_bank_0`'s macro at mid-height (7.0 mV on VDD). The port-register clock spread in the table is the project's target check over all 2,404 port registers, set by the listed register `u_ingress.msg_words_p1[130]`, whose lead is intended; sign-off's port skew, which leaves the listed registers out, is 30.7 ps at SS.
 
 ### What changed for 1.2
 
@@ -108,11 +108,8 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 
 - **The one-piece release run.** Release 1.3 was built and signed off stage by stage in the main checkout (flow-17), with two stamps renewed by hand where only a stamp's formula changed (flow-17 record). `make -j2 signoff` from a fresh clone with an empty build folder has not been run for it. `signoff run --release` passed on each revision's database in the main checkout (base 30 checks, ECO 1 and ECO 2 31 each; flow-17 record).
 - **Untried branch of `eco_route`.** In flow-17 every `eco_route` call routed clean in its first attempt, so the whole-die route that follows an attempt without progress has not run on this design.
-- **Clock targets missed** (figures of release 1.2, not measured again on flow-17 except the insertion delay). The register insertion delay at SS is 416.6 ps (flow-17 sign-off) against the specification's target of about 390 ps. In 1.2 the listed input-port registers stood 24.1 ps before the mean at SS and 12.5 ps at FF, where the specification derives about 36 and 27 ps, so 2,022 hold buffers remained on input ports, and the macro clock pins reached the macros 10.3 ps after the registers' mean at SS, with 504 hold buffers on macro input pins. The design review's rows 18 to 26 give what each of these leaves open.
-- **Port-register clock spread** is 37.7 ps at SS against the 53.3 ps window (47.3 ps in 1.2); the register that sets it on flow-17 was not read.
+- **Clock targets missed** (flow-17 measure record, `make clock-report`, `power-groups` and `area-breakdown` on flow-17's base). The register insertion delay at SS is 416.6 ps against the specification's target of about 390 ps. The 420 listed input-port registers stand 37.5 ps before the mean at SS and 19.9 ps at FF, where the specification derives about 36 and 27 ps, so 1,793 hold buffers remain on input ports (1.2: 2,022), and the macro clock pins reach the macros 3.6 ps after the registers' mean at SS (1.2: 10.3), with 380 hold buffers on macro input pins (1.2: 504). The design review's rows 18 to 26 give what each of these leaves open. The area breakdown was not run on the late changes.
 - **Thin hold margins.** The base has +12.0 ps and ECO 2 +10.9 ps at FF over the 10 ps goal, and the cluster may find hold inside a block 4 to 6 ps worse when it times it flat (specification, Timing budget). ECO 2's worst pin, the stall clear acknowledge synchronizer's first stage, has no slower flavour left on its path.
-- **Worst setup** fell from +81.9 ps (1.2) to +60.2 ps at SS, on the core reset's port path into `u_slice_5.u_read_0.rd_data[28]`; the cause was not looked into.
-- **Static drop** is 1.01%; its worst point was not read.
 - **DRC is sampled.** Sign-off ran the deck on 56 of the die's 280 windows of each revision, and it does not judge the markers there in rules that stock blocks also break. Sign-off's routing check reads the database's connectivity; the project's route stage and `eco_route` read the router's report.
 - **Estimates.** Paths through the register-file macro, the slow and fast `core_clk` insertion delays, the macro power and the drop rest on the macro's typical-only view. The timing models carry no OCV derate (see the integration notes).
 - **ECO 1 contract.** The hold contract of ECO 1 waits on the core team's approval (integration notes).
