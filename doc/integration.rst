@@ -29,7 +29,7 @@ Each revision is a routed database with its GDS, and its views are built from th
      - ``signoff/ackee_mdp_eco2.toml``
      - Stall status in ``STALL[0]`` (ECO 2), ``coreN_wb_hold`` tied low
 
-The committed views of all three revisions come from release 1.3's databases (flow-17, built stage by stage in the main checkout; no fresh-clone run has rebuilt them yet). They are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
+The committed views of all three revisions come from release 1.3's databases (flow-17, built stage by stage in the main checkout, and rebuilt equal from a fresh clone in one piece by flow-18). They are the base and the two late changes laid out on it by their scripts. The views of each revision were built with ``make views`` on its database, and its sign-off compared the committed files with them in the ``rebuilt`` check.
 
 Views
 -----

@@ -63,3 +63,6 @@ flow-17,eco1-routed,61.2,0,7.8,0,0,6851,46624,904fa8f
 flow-17,eco2-routed,59.6,0,6.4,0,0,6823,46449,904fa8f
 flow-17,eco2,59.6,0,10.9,0,0,6823,46449,904fa8f
 flow-17,eco1,61.2,0,11.5,0,0,6851,46624,904fa8f
+flow-18,fix,60.2,0,12.0,0,0,6810,46324,25b88bc
+flow-18,eco1,61.2,0,11.5,0,0,6851,46624,25b88bc
+flow-18,eco2,59.6,0,10.9,0,0,6823,46449,25b88bc

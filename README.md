@@ -6,9 +6,9 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ## Release 1.3
 
-**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on each of them; the one-piece fresh-clone run has not been made.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after a power-up within the integration notes' reset rules `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
+**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on each of them. `make -j2 signoff` on a fresh clone of commit 25b88bc (flow-18) rebuilt all three from synthesis in 3 hours 2 minutes with the same sign-off figures and layout geometry, SIGNOFF PASS on each.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after a power-up within the integration notes' reset rules `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
 
-flow-17 (`runs/flow-17-release.rst`) laid out all three revisions from synthesis in the main checkout and signed them off with `SIGNOFF_FLAGS=--record`. Every route ended clean: the base's route stage, both fix rounds and both late changes, each in its first attempt. The fix stage now times the routed base at TT alone and swaps the driver of any clock net with a register pin over 57 ps to its next drive strength, which took the worst clock-pin slew from 62.0 to 54.7 ps (sign-off's limit is 60 ps). The late changes' hold step judges the pins behind every net that lost a load, ECO 1's new flops stay off the port buffers' leaves, and both changes end with a flavour swap on their routed databases (`hold_swap.tcl`), which mends short hold paths with no new cell and no new wire. Their first sign-offs, before the swap, read +7.8 ps (ECO 1) and +6.4 ps (ECO 2) of hold at FF against the 10 ps goal.
+flow-17 (`runs/flow-17-release.rst`) laid out all three revisions from synthesis in the main checkout and signed them off with `SIGNOFF_FLAGS=--record`. Every route ended clean: the base's route stage, both fix rounds and both late changes, each in its first attempt. The fix stage now times the routed base at TT alone and swaps the driver of any clock net with a register pin over 57 ps to its next drive strength, which took the worst clock-pin slew from 62.0 to 54.7 ps (sign-off's limit is 60 ps). The late changes' hold step judges the pins behind every net that lost a load, ECO 1's new flops stay off the port buffers' leaves, and both changes end with a flavour swap on their routed databases (`hold_swap.tcl`), which mends short hold paths with no new cell and no new wire. Their first sign-offs, before the swap, read +7.8 ps (ECO 1) and +6.4 ps (ECO 2) of hold at FF against the 10 ps goal. flow-18 (`runs/flow-18-fresh-clone.rst`) then ran `make -j2 signoff` on a fresh clone with an empty build folder and no setting beyond the four tool variables: every sign-off figure but the simulation time and the geometry of all three layouts came out as in flow-17 (the locked limits were not beside that clone, so its lock check was not applicable).
 
 Release 1.2 (commit 4e0d817, flow-15) signed off the base and ECO 2 and left ECO 1 open on its hold goal and routing; no tag `v1.2` is set. Release 1.1 is tagged `v1.1` (commit 180654e, whose design, flow and view files are those of 06b41d8, the flow-14 run), and release 1.0 is commit 7d7d40d, tagged `v1.0`; both stay buildable from their tags.
 
@@ -74,7 +74,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make test` | `signoff run signoff/ackee_mdp.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `fix1`, `fix` | The implementation flow, stage by stage. A stage is redone when the content of its inputs changes. `fix1` reads sign-off's extraction of the final database, swaps the driver of any clock net with a register pin over 57 ps of slew at TT to its next drive strength (`clock_slew.tcl`, timed at TT alone), repairs any slew or capacitance miss at the library limits with a 5% margin and any hold under 12 ps to 12 ps, and routes the changed nets again; `fix` does the same once more on `fix1`'s result, for what that route took. A round with nothing to repair takes its input over unchanged. The route stage fails when the router's final report holds any violation, and a fix round when `eco_route` still has violations after four attempts; an attempt that leaves no fewer violations than the one before sends the whole die round again from its guides. |
 | `make eco1`, `eco2` | The late changes laid out by script on the base database (`build/flow/fix.odb`) into `build/ecoN/` (`routed.odb`), then the flavour swap of their short hold paths on sign-off's extraction of that database (`hold_swap.tcl`, `final.odb`). `eco1-placed` stops before routing. |
-| `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout, and ECO 1's beside ECO 2's. flow-14 ran it for release 1.1 in 2 hours 7 minutes on a quiet 15-core machine. In flow-17 (stage by stage) the base took about 2 hours on 8 threads (router passes of 38, 18 and 14 minutes), each late change's layout about 25 minutes on 6 and its flavour swap about 15 (with the extraction), each sign-off 15 to 25 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
+| `make -j2 signoff` | Every stage to GDS and both late changes, then for each revision its views, the whole sign-off and the project's own checks. `signoff-base`, `signoff-eco1` and `signoff-eco2` run one revision. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. With `-j2` the base's sign-off runs beside ECO 1's layout, and ECO 1's beside ECO 2's. flow-18 ran it for release 1.3 from a fresh clone in 3 hours 2 minutes on the 15-core machine, beside a CI rehearsal in its first hour. In flow-17 (stage by stage) the base took about 2 hours on 8 threads (router passes of 38, 18 and 14 minutes), each late change's layout about 25 minutes on 6 and its flavour swap about 15 (with the extraction), each sign-off 15 to 25 minutes. A detailed route takes about 20 GB: on a 47 GB machine run no more than two at once, with nothing else large beside them. |
 | `make xcheck`, `scan-shift`, `check-targets` | The project's own checks: four-state reset simulation, scan shift through every chain, and the targets that the sign-off command does not measure. |
 | `make views`, `check-views`, `views-commit` (`REVISION=base`, `eco1` or `eco2`) | The hand-off views of a revision in `build/views/REVISION`, their checks, and the copy of the small ones (LEF, Liberty, SDC) into `views/REVISION`, which the sign-off compares with the built ones. |
 | `make trace-nets TRACE_REVISION=eco1` (`eco2`, `fix1`, `fix`) | The nets whose wires changed between a database and the one edited from it, against the nets that `eco_route` routed. |
@@ -106,7 +106,6 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 
 ## Open items
 
-- **The one-piece release run.** Release 1.3 was built and signed off stage by stage in the main checkout (flow-17), with two stamps renewed by hand where only a stamp's formula changed (flow-17 record). `make -j2 signoff` from a fresh clone with an empty build folder has not been run for it. `signoff run --release` passed on each revision's database in the main checkout (base 30 checks, ECO 1 and ECO 2 31 each; flow-17 record).
 - **Untried branch of `eco_route`.** In flow-17 every `eco_route` call routed clean in its first attempt, so the whole-die route that follows an attempt without progress has not run on this design.
 - **Clock targets missed** (flow-17 measure record, `make clock-report`, `power-groups` and `area-breakdown` on flow-17's base). The register insertion delay at SS is 416.6 ps against the specification's target of about 390 ps. The 420 listed input-port registers stand 37.5 ps before the mean at SS and 19.9 ps at FF, where the specification derives about 36 and 27 ps, so 1,793 hold buffers remain on input ports (1.2: 2,022), and the macro clock pins reach the macros 3.6 ps after the registers' mean at SS (1.2: 10.3), with 380 hold buffers on macro input pins (1.2: 504). The design review's rows 18 to 26 give what each of these leaves open. The area breakdown was not run on the late changes.
 - **Thin hold margins.** The base has +12.0 ps and ECO 2 +10.9 ps at FF over the 10 ps goal, and the cluster may find hold inside a block 4 to 6 ps worse when it times it flat (specification, Timing budget). ECO 2's worst pin, the stall clear acknowledge synchronizer's first stage, has no slower flavour left on its path.
