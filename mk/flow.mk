@@ -226,6 +226,39 @@ route-drc-cases:
 	@$(call route_drc_case,$(ROUTE_CASES)/missing.rpt,1,no readable report)
 	@$(call route_drc_case,$(ROUTE_CASES)/empty.rpt,0,no violations)
 
+# ECO ROUTE: THE WHOLE-DIE BRANCH
+# make -j2 eco-route-whole-case runs eco_route on a routed database with the
+# router's first two reports made up (tests/cases/route/eco_route_whole.tcl):
+# 3 and 3 violations must send the whole die to the router again and route it
+# clean, and 3 then 2 must not, so that case must fail the same checks. Outside
+# CI: the first case is a whole-die detailed route (about 40 minutes, 20 GB).
+ECO_ROUTE_CASE_DB ?= $(FLOW_BUILD)/fix.odb
+ECO_ROUTE_CASE_OUT ?= $(FLOW_PROJECT)/build/eco-route-case
+ECO_ROUTE_CASE_THREADS ?= 6
+ECO_ROUTE_CASE_REPORTS_same := $(ROUTE_CASES)/violations.rpt $(ROUTE_CASES)/violations.rpt
+ECO_ROUTE_CASE_REPORTS_fewer := $(ROUTE_CASES)/violations.rpt $(ROUTE_CASES)/fewer.rpt
+ECO_ROUTE_CASE_EXPECT_same := 0
+ECO_ROUTE_CASE_EXPECT_fewer := 1
+
+.PHONY: eco-route-whole-case eco-route-case-same eco-route-case-fewer
+eco-route-whole-case: eco-route-case-same eco-route-case-fewer
+
+eco-route-case-same eco-route-case-fewer: eco-route-case-%:
+	@test -f $(ECO_ROUTE_CASE_DB) || { echo "eco-route-case: no database at $(ECO_ROUTE_CASE_DB)"; exit 1; }
+	@rm -rf $(ECO_ROUTE_CASE_OUT)/$* && mkdir -p $(ECO_ROUTE_CASE_OUT)/$*
+	@ACKEE_CASE_DB=$(abspath $(ECO_ROUTE_CASE_DB)) ACKEE_CASE_REPORTS="$(ECO_ROUTE_CASE_REPORTS_$*)" \
+	ACKEE_CASE_OUT=$(ECO_ROUTE_CASE_OUT)/$* \
+	  $(ORFS) WORK_HOME=$(ECO_ROUTE_CASE_OUT)/$*/orfs NUM_CORES=$(ECO_ROUTE_CASE_THREADS) run \
+	  RUN_SCRIPT=$(ROUTE_CASES)/eco_route_whole.tcl RUN_LOG_NAME_STEM=eco_route_case \
+	  > $(ECO_ROUTE_CASE_OUT)/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^case: [0-9]+ failed|^eco_route: ' $(ECO_ROUTE_CASE_OUT)/$*.log | sed 's/^/$*: /'; \
+	if ! grep -q '^case: [0-9]* failed' $(ECO_ROUTE_CASE_OUT)/$*.log; then \
+	  echo "eco-route-case $*: the case did not finish (status $$status, see $(ECO_ROUTE_CASE_OUT)/$*.log)"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then result=0; else result=1; fi; \
+	if [ $$result -ne $(ECO_ROUTE_CASE_EXPECT_$*) ]; then \
+	  echo "eco-route-case $*: status $$status, where $(if $(filter 0,$(ECO_ROUTE_CASE_EXPECT_$*)),a pass,a failure) is expected"; exit 1; fi; \
+	echo "eco-route-case $*: $(if $(filter 0,$(ECO_ROUTE_CASE_EXPECT_$*)),passed,failed) as expected"
+
 # STAGE REPORT
 # make flow-report-global_place (or place, cts): timing at both corners, cells
 # and Vt mix in build/flow/logs/.../report_STAGE.log, then global-route

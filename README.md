@@ -82,6 +82,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make rc-correlation`, `area-breakdown` | The flow's parasitics against the sign-off extraction, and the added cell area by class. |
 | `make check-offsets`, `offsets-commit` | The comparison of the committed offset list (`signoff/ackee_mdp.offsets.toml`) with the one that the clock tree step wrote, and the copy of the built list into `signoff/`. `check-offsets-case` must see the comparison fail on a list with a register left out. |
 | `make route-drc-cases` | The router-report check on a report with violations, a missing report and an empty one. |
+| `make -j2 eco-route-whole-case` | `eco_route` on a routed database (`ECO_ROUTE_CASE_DB`, the base's `fix.odb`) with the router's first two reports made up: 3 and 3 violations must route the whole die again and clean, and 3 then 2 (the bad input) must not, so that case fails. Outside CI: a whole-die detailed route, about 48 minutes and 19 GB on 6 threads. |
 | `make clock-report`, `power-groups` | The clock tree per level with insertion delays at SS and FF, the port registers and listed offsets against the mean, and the input-port hold terms (`CLOCK_DB`, `CLOCK_SPEF`); the workload's power by group from a sign-off run (`POWER_RUN`). |
 | `make model` | The two Murphi protocol models (outside CI, about 3 minutes). |
 | `make flow-picture-STAGE`, `flow-congestion-STAGE` | The layout picture and the global-route congestion map of a stage's database. |
@@ -106,7 +107,7 @@ Build results go to `build/`, which can be a link to a cache folder. The release
 
 ## Open items
 
-- **Untried branch of `eco_route`.** In flow-17 every `eco_route` call routed clean in its first attempt, so the whole-die route that follows an attempt without progress has not run on this design.
+- **`eco_route`'s whole-die branch** has run only in its case (`make -j2 eco-route-whole-case`, eco-route-whole-case record): made-up reports of 3 and 3 violations on flow-17's base sent the whole die to the router, which routed it clean in 48 minutes on 6 threads. No stage of the flow has met an attempt without progress of its own, and the rerouted die was neither timed nor signed off.
 - **Clock targets missed** (flow-17 measure record, `make clock-report`, `power-groups` and `area-breakdown` on flow-17's base). The register insertion delay at SS is 416.6 ps against the specification's target of about 390 ps. The 420 listed input-port registers stand 37.5 ps before the mean at SS and 19.9 ps at FF, where the specification derives about 36 and 27 ps, so 1,793 hold buffers remain on input ports (1.2: 2,022), and the macro clock pins reach the macros 3.6 ps after the registers' mean at SS (1.2: 10.3), with 380 hold buffers on macro input pins (1.2: 504). The design review's rows 18 to 26 give what each of these leaves open. The area breakdown was not run on the late changes.
 - **Thin hold margins.** The base has +12.0 ps and ECO 2 +10.9 ps at FF over the 10 ps goal, and the cluster may find hold inside a block 4 to 6 ps worse when it times it flat (specification, Timing budget). ECO 2's worst pin, the stall clear acknowledge synchronizer's first stage, has no slower flavour left on its path.
 - **DRC is sampled.** Sign-off ran the deck on 56 of the die's 280 windows of each revision, and it does not judge the markers there in rules that stock blocks also break. Sign-off's routing check reads the database's connectivity; the project's route stage and `eco_route` read the router's report.
