@@ -6,7 +6,7 @@ Ackee-MDP is the register-file message delivery port of an RPC core cluster. It 
 
 ## Release 1.3
 
-**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on each of them. `make -j2 signoff` on a fresh clone of commit 25b88bc (flow-18) rebuilt all three from synthesis in 3 hours 2 minutes with the same sign-off figures and layout geometry, SIGNOFF PASS on each.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after a power-up within the integration notes' reset rules `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
+**Status (design, flow and late-change files of commit 904fa8f; figures from flow-17, reproduced by flow-18 from a fresh clone of 25b88bc; later commits add documents, records, measurements and a route case, and change no stage): all three revisions are signed off (SIGNOFF PASS on the base, ECO 1 and ECO 2), and `signoff/pending` is empty. ECO 1 meets its hold goal for the first time (+11.5 ps at FF after the flavour swap). `signoff run --release` passed on each of them. `make -j2 signoff` on a fresh clone of commit 25b88bc (flow-18) rebuilt all three from synthesis in 3 hours 2 minutes with the same sign-off figures and layout geometry, SIGNOFF PASS on each.** Release 1.3 mends the status reads after resets. The fabric side of the status handshake is reset by the core reset, registered beside the snapshot and brought into the fabric domain through a two-flop synchronizer, and no longer by `fabric_rst_n`. A fabric reset therefore never stops the snapshots, and after a power-up within the integration notes' reset rules `CORE_STATUS` reads return the reset state (zero) until a snapshot taken after the release arrives. ECO 2's `STALL` synchronizer is reset by neither reset. The testbench checks these reads after every reset (the runs core_reset, fabric_reset and ahb in the base, stall_status in ECO 2), and on the design before the mend they fail. Three flow checks are as strict as the targets: the base route stage fails on a router report with any violation (`route_drc.tcl`), CI holds placement to 46% within 3 points, and the sign-off configurations list exactly the registers that the clock tree step clocks early (`signoff/ackee_mdp.offsets.toml`, 420 registers).
 
 flow-17 (`runs/flow-17-release.rst`) laid out all three revisions from synthesis in the main checkout and signed them off with `SIGNOFF_FLAGS=--record`. Every route ended clean: the base's route stage, both fix rounds and both late changes, each in its first attempt. The fix stage now times the routed base at TT alone and swaps the driver of any clock net with a register pin over 57 ps to its next drive strength, which took the worst clock-pin slew from 62.0 to 54.7 ps (sign-off's limit is 60 ps). The late changes' hold step judges the pins behind every net that lost a load, ECO 1's new flops stay off the port buffers' leaves, and both changes end with a flavour swap on their routed databases (`hold_swap.tcl`), which mends short hold paths with no new cell and no new wire. Their first sign-offs, before the swap, read +7.8 ps (ECO 1) and +6.4 ps (ECO 2) of hold at FF against the 10 ps goal. flow-18 (`runs/flow-18-fresh-clone.rst`) then ran `make -j2 signoff` on a fresh clone with an empty build folder and no setting beyond the four tool variables: every sign-off figure but the simulation time and the geometry of all three layouts came out as in flow-17 (the locked limits were not beside that clone, so its lock check was not applicable).
 
