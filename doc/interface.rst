@@ -356,7 +356,7 @@ Each enable bit reaches the core domain through a two-flop synchronizer. The fir
 Resets
 ------
 
-Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released. At power-up the resets must follow the integration notes' reset rules: ``core_rst_n`` low for at least two ``fabric_clk`` cycles, and ``fabric_rst_n`` low until at least the third ``fabric_clk`` edge after the first ``core_clk`` edge at which ``core_rst_n`` is low. The status copy is cleared only by the core reset through a synchronizer, and a ``CORE_STATUS`` read accepted earlier can return its power-up contents.
+Both resets are synchronous, active low and used directly by the control registers of their own domain. Data registers and the macros are not reset. While a reset is asserted, no port of its domain accepts a transfer. Every port accepts a transfer in the first cycle after its reset is released. At power-up both resets must follow the power-up rule of the integration notes' reset rules, which holds ``fabric_rst_n`` until the core reset has passed its synchronizer: the status copy is cleared only by the core reset, and a ``CORE_STATUS`` read accepted earlier can return its power-up contents.
 
 Work already accepted when ``core_rst_n`` is first sampled low is treated as follows. A read whose edge *R+1* is not a reset edge goes on through the pipe. At every reset edge the operand outputs are loaded with zero data and low not-ready, so its result appears in cycle *R+4* only if edge *R+4* is not a reset edge, and if edge *R+2* is a reset edge the read sees every full bit set. A writeback whose number was registered before that edge is still written. A wait or beat whose effect edge is a reset edge is lost, and no message pair is granted at a reset edge. A pair granted at the edge before a reset edge is still written. A fabric reset that meets an AHB data phase abandons the transfer, so a write in that data phase is not done.
 
