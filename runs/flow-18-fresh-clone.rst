@@ -85,3 +85,7 @@ CI rehearsal
 ``.ci/run`` on a clean clone of commit 5b0e01c with an empty ``HOME`` and
 the same four variables, run beside flow-18's route, ended with exit 0 in
 15 minutes 29 seconds.
+
+A second rehearsal, on a clean clone of commit 9b4e124 (the route case
+added, README status), ended with exit 0 in 10 minutes 5 seconds on a quiet
+machine; the bad-input cases failed their checks as expected.
